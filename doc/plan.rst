@@ -1,0 +1,329 @@
+marina_ddc specification
+========================
+
+marina_ddc is the digital receive back end behind a pair of time-interleaved
+bandpass sigma-delta modulators. Each modulator samples at 2.25 GS/s with its
+passband centered at a quarter of that rate, and the two sample on alternate
+phases. The block takes two 4-bit samples per channel in every clk_mod cycle,
+brings both channels to complex baseband, corrects channel B against channel A,
+merges the pair and decimates by 32 to one complex 16-bit sample every 32
+clk_mod cycles (35.15625 MS/s at 1.125 GHz).
+
+It is one flat block in ASAP7 with 12 SRAM macros. The ports, the ring frame
+format and the register map are in the interface specification
+(``doc/interface.rst``). The Python model in ``model/`` implements every rule in
+this document bit for bit and is the reference for the testbench.
+
+Rates and clocks
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - clock
+     - period
+     - units
+   * - free running
+     - clk_mod
+     - 888.9 ps
+     - phase counter, run and request synchronisers, gate enables
+   * - full rate
+     - clk_mod behind the full-rate gate
+     - 888.9 ps
+     - input register, sign mixer, CIC integrators, bb_clk register
+   * - half rate
+     - clk_div2
+     - 1777.8 ps
+     - CIC combs, I/Q alignment, delay match, FIR, rotator, merge, half-band,
+       correction registers, snapshot gather
+   * - quarter rate
+     - clk_div4 behind the quarter-rate gate
+     - 3555.6 ps
+     - delay banks, MAC array, output stage, estimator, snapshot banks
+   * - control
+     - clk_div4 behind the control gate
+     - 3555.6 ps
+     - register file, coefficient banks, ring handshake receiver
+   * - ring
+     - clk_ring
+     - 10 ns
+     - ring node
+
+clk_mod enters on the west edge. A 5-bit counter ``root_count`` runs on the
+free clk_mod. Every branch starts at one integrated clock gate (ICG), and the
+four gates stand together in the root cluster. The divided branches' gates are
+the dividers. A half-rate edge passes when ``root_count`` becomes even, and a
+quarter-rate edge when it becomes a multiple of 4, so every clk_div4 edge is
+also a clk_div2 edge and a clk_mod edge. clk_div2 and clk_div4 rise with a
+clk_mod rising edge and stay high for half a clk_mod period. A frame is 32
+clk_mod cycles, and a frame boundary is the edge at which ``root_count``
+becomes 0.
+
+.. list-table:: Gates
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - clock
+   * - full rate
+     - open
+     - clk_mod
+   * - half rate
+     - open, and ``root_count`` becomes even
+     - clk_div2
+   * - quarter rate
+     - open, and ``root_count`` becomes a multiple of 4
+     - clk_div4
+   * - control
+     - (open, or a register access pending, or ``ready`` low) and
+       ``root_count`` becomes a multiple of 4
+     - clk_div4
+
+``open`` is high while the path runs and during reset. Each gate enable is
+computed by a register on the free clk_mod, so the gate's latch sees a
+glitch-free level. scan_mode drives the test-enable pin of every gate, so in
+scan shift every branch receives clk_mod directly and the dividers are
+bypassed.
+
+Resets
+------
+
+rst_mod_n resets the clk_mod family and rst_ring_n the ring node. Each enters
+a two-flop reset synchroniser on its own clock, asserted asynchronously and
+released on a clock edge. These four flops are the only ones with an
+asynchronous reset, because no ASAP7 scan flop has one.
+
+After the rst_mod_n synchroniser releases, ``root_count`` starts from 0 and the
+core reset ``rst_core_n`` stays low for 32 more clk_mod cycles, so every
+divided branch sees at least eight of its own edges in reset. Each unit
+registers ``rst_core_n`` twice on its own clock and uses the result as a
+synchronous reset. A reset pulse of any width that reaches the synchroniser
+gives the full internal reset sequence.
+
+The datapath registers have no reset where the valid pipeline already
+qualifies their data. This holds for the integrators and combs as well: with
+wrap-around arithmetic the fifth difference of the combs removes any start
+state of the integrators. The NCO, the correction registers, the estimator
+state, the frame counter, every valid and control register are reset.
+
+Datapath
+--------
+
+All arithmetic is two's complement. ``round_k(x)`` is ``(x + 2^(k-1)) >>> k``
+(round half up), ``sat16`` clamps to -32768..32767, and ``>>>`` is an
+arithmetic shift. Widths below are those of the registers that hold each
+result.
+
+Input and sign mixer
+~~~~~~~~~~~~~~~~~~~~
+
+mod_data is registered at the west edge on the full-rate branch. Bits [3:0]
+and [7:4] are channel A's even and odd sample, [11:8] and [15:12] channel B's.
+The odd sample is taken 444 ps after the even one.
+
+Mixing by the fs/4 sequence (1, -j, -1, j) needs no multiplier. A parity bit
+``m`` toggles on every full-rate edge and is reset to 0. For each channel,
+
+.. list-table::
+   :header-rows: 1
+
+   * - m
+     - I
+     - Q
+   * - 0
+     - even
+     - -odd
+   * - 1
+     - -even
+     - odd
+
+The negation is done at 5 bits, because -(-8) needs them.
+
+CIC decimate-by-2
+~~~~~~~~~~~~~~~~~
+
+Each of the four rails (A I, A Q, B I, B Q) has five integrators at full rate
+and five combs at half rate, N = 5, R = 2, M = 2, in 14-bit wrap-around
+arithmetic. The integrators are pipelined, one registered add per stage per
+cycle (``s1 <= s1 + x``, ``s2 <= s2 + s1`` and so on). The comb input register
+samples the last integrator once per half-rate cycle, and each comb is
+``c_k = u_k - u_(k-2)`` with one register per stage.
+
+The DC gain is (RM)^5 = 1024. The largest input is 7 on one phase and 8 on the
+other, and the filter's taps sum to 512 on each phase, so the largest output is
+7.5 x 1024 = 7,680, inside 14 bits.
+
+I/Q alignment
+~~~~~~~~~~~~~
+
+After mixing, Q is sampled 444 ps after I, a quarter of the half-rate period
+T = 1777.8 ps. Left alone this leaves a mirror only about 32 dB down at
+17.5 MHz. Each channel therefore delays Q by 1.25 samples with a fixed 4-tap
+Lagrange filter and I by exactly one sample, so that both rails represent
+the instant (k - 1)T:
+
+* ``I'[k] = I[k-1]``, sign-extended to 16 bits
+* ``Q'[k] = round_8(-14 Q[k] + 210 Q[k-1] + 70 Q[k-2] - 10 Q[k-3])``, 16 bits
+
+The coefficients are the Lagrange taps for a delay of 1.25 samples, exact in
+units of 1/256. The mirror rejection after alignment is given under
+`Measured behaviour`_.
+
+Channel A delay match
+~~~~~~~~~~~~~~~~~~~~~
+
+Channel A is delayed by whole half-rate samples so that, with the identity
+correction (taps 0, 16384, 0, 0 and NCO words 0), A and B reach the merge from
+the same input samples. The delay equals the FIR's centre tap plus the
+pipeline registers of the FIR and the rotator.
+
+Fractional-delay FIR
+~~~~~~~~~~~~~~~~~~~~
+
+Channel B's I and Q each pass the same four real taps ``c0..c3`` (16-bit,
+Q2.14, so 16384 is 1.0):
+
+``y[k] = sat16(round_14(c0 x[k] + c1 x[k-1] + c2 x[k-2] + c3 x[k-3]))``
+
+The taps carry both the gain and the fractional-delay correction.
+
+Rotator
+~~~~~~~
+
+A 24-bit phase accumulator ``phi`` advances by ``inc`` on every half-rate
+cycle and is reset to 0. The angle is ``theta = phi + offset`` (mod 2^24), and
+its top ten bits ``p = theta[23:14]`` address a cosine and sine table with
+``C(p) = round(32767 cos(2 pi p / 1024))`` and
+``S(p) = round(32767 sin(2 pi p / 1024))`` (round half away from zero). The
+rotator multiplies B by exp(-j theta):
+
+* ``I = sat16(round_15(BI C + BQ S))``
+* ``Q = sat16(round_15(BQ C - BI S))``
+
+Merge
+~~~~~
+
+``M = (A + B) >>> 1`` on each rail, 16 bits. Once B matches A this cancels the
+interleaving image.
+
+Half-band decimate-by-2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An 11-tap half-band filter with taps (3, 0, -25, 0, 150, 256, 150, 0, -25, 0,
+3) / 512 in polyphase form keeps every second output:
+
+``x[j] = round_3(sum h_i M[2j - i])``, 23 bits.
+
+Its DC gain is 64, so full scale at the CIC (about 8,192) becomes about 2^19.
+The half-band output is one complex sample per quarter-rate cycle.
+
+Polyphase decimate-by-8
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The filter computes ``y[m] = sum_(k=0..63) h[k] x[8m - k]`` for I and Q with
+the same real coefficients (16-bit, Q1.15), taken from one of 16 profiles.
+
+* Delay banks. Phase p = k mod 8 lives in delay bank p (fakeregfile_32x46,
+  two-port). Bank p holds the samples whose index is congruent to -p mod 8,
+  and ``x[j]`` is written to bank ``(-j) mod 8`` at address
+  ``((j + p) / 8) mod 32``. A word is one complex sample: I in bits [22:0],
+  Q in bits [45:23].
+* Frame. Eight quarter-rate cycles make one output. In frame cycle t
+  (0..7), bank p supplies ``x[8m - p - 8t]`` and the columns need
+  ``h[p + 8t]``.
+* Coefficients. Word t of profile n sits at address ``8n + t`` of both
+  coefficient banks (fakeram7_128x64). Bank 0 holds ``h[8t + 0..3]`` and bank
+  1 ``h[8t + 4..7]``, with ``h[8t + i]`` in bits [16i+15:16i] for i = 0..3.
+* Columns. MAC_COLUMNS = 16, one for each bank and rail. A column is an input
+  register, a 23 x 16 multiplier, a product register and a 42-bit accumulator
+  that adds once per quarter-rate cycle. At frame end a pipelined tree adds the
+  eight partial sums of each rail into 45 bits.
+* Profile switch. A new profile number written to the register file takes
+  effect at the next frame boundary, so every output uses exactly one profile.
+
+Output
+~~~~~~
+
+``bb_i = sat16(round_18(y_I))`` and ``bb_q`` alike. bb_valid is high for
+exactly one clk_div4 cycle in every frame and never in the frame's last
+quarter-rate cycle, and bb_i and bb_q change only at the edge that raises
+bb_valid and hold until the next one. There is no back-pressure.
+
+bb_clk is a 50% duty copy of the quarter-rate clock made by a register on the
+full-rate branch near the east edge. It rises three clk_mod periods after the
+quarter-rate edge that launches the data.
+
+After reset and after every wake, bb_valid stays low for the first 16 frames
+(the flush count), which covers the CIC, the correction, the half-band and the
+eight frames of the decimator. The delay banks cannot be cleared, so this is
+what keeps stale words from the outputs.
+
+Estimator
+---------
+
+The estimator runs at quarter rate and closes a background loop on channel B's
+correction. Its state is four words: gain ``g`` (16-bit unsigned Q2.14, reset
+16384), delay ``d`` (7-bit signed, -32..32, in 1/64 of a half-rate sample,
+reset 0), phase offset (24-bit, reset 0) and frequency increment ``inc``
+(24-bit, reset 0).
+
+* Capture. The snapshot banks (fakeram_256x64) record 512 consecutive
+  half-rate samples of A after the delay match and of B after the rotator,
+  the samples that meet at the merge. Each word holds two complex samples,
+  ``{Q1, I1, Q0, I0}`` with 16 bits each and the earlier sample in the low
+  half, so both banks fill in 256 quarter-rate cycles.
+* Measure. It reads both banks back and accumulates, over the 512 samples
+  n = 0..511,
+
+  * ``Pa = sum (AI^2 + AQ^2)``, ``Pb = sum (BI^2 + BQ^2)``
+  * ``Cq = sum (AQ BI - AI BQ)``, the imaginary part of A conj(B)
+  * ``Dr = sum_(n=1..510) AI (BI[n+1] - BI[n-1]) + AQ (BQ[n+1] - BQ[n-1])``,
+    A against B's central difference
+
+  A one-sided difference is nonzero at true alignment and would lock half a
+  sample off, so the central difference is used.
+* Update. With sign(x) in {-1, 0, 1} and the steps from the register file,
+
+  * ``g = clamp(g + sign(Pa - Pb) gain_step, 0, 65535)``
+  * ``d = clamp(d - sign(Dr) delay_step, -32, 32)``
+  * ``offset = offset - sign(Cq) phase_step`` (mod 2^24)
+  * ``inc = inc - sign(Cq) freq_step`` (mod 2^24)
+
+* Taps. The four FIR taps follow from g and d by third-order Lagrange
+  interpolation at the delay D = 1 + d/64:
+  ``c_i = sat16(round_14(g T_i(d)))`` with
+  ``T_i(d) = round(16384 L_i(1 + d/64))`` from a 65-entry constant table
+  (generated by the model).
+* Apply. New taps and NCO words go to the half-rate correction registers
+  together, at a frame boundary, so the correction never mixes old and new
+  values.
+
+An iteration takes a fixed number of frames from its start at a frame
+boundary. Register writes to the estimator state take effect at the next frame
+boundary as well. The schedule and the order of a write against an update are
+in the interface specification.
+
+Park and wake
+-------------
+
+``run`` is a register bit. It is taken into the root cluster on the free
+clk_mod, and the full-rate, half-rate and quarter-rate gates open and close
+together at a frame boundary, after the last quarter-rate cycle of a frame in
+which bb_valid is low. While parked, the whole datapath holds its state,
+bb_valid stays low and bb_clk stops. Wake reopens the gates at a frame
+boundary, and the flush count applies again. Because the phase counter keeps
+running, the frames after a wake stay aligned with the clk_mod cycles as they
+were before the park.
+
+A pending register access opens the control gate, so the register file can
+read and write the coefficient banks while the datapath is parked. The ring
+request is synchronised to the free clk_mod in the root cluster, and the
+control gate stays open until both the request and the acknowledge are low
+and, after reset, until ``ready`` is high.
+
+Measured behaviour
+------------------
+
+The figures in this section come from the model (``make model``) and are
+filled in as the model runs are recorded in ``runs/``.
