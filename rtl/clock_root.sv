@@ -26,6 +26,7 @@ module clock_root (
     logic       ready_q;
     logic       open_q;
     logic       open_next;
+    logic [2:0] park_slot;         // quarter-rate slot of the frame boundary
     logic       quarter_next;
     logic       half_next;
     logic       enable_full;
@@ -88,25 +89,33 @@ module clock_root (
     assign quarter_next = (root_count[1:0] == 2'd2);
     assign half_next    = !root_count[0];
 
+    // Wake only in the slot where the park began, so that frames keep their
+    // place in the 32-cycle grid across a park.
     always_comb begin
         open_next = open_q;
         if (quarter_next) begin
-            if (!rst_core_n || run_q) begin
+            if (!rst_core_n) begin
                 open_next = 1'b1;
-            end else if (frame_last) begin
+            end else if (open_q && !run_q && frame_last) begin
                 open_next = 1'b0;
+            end else if (!open_q && run_q && root_count[4:2] == park_slot) begin
+                open_next = 1'b1;
             end
         end
     end
 
     always_ff @(posedge clk_mod) begin
         if (!rst_sync_n) begin
-            open_q <= 1'b1;
-            resume <= 1'b0;
+            open_q    <= 1'b1;
+            resume    <= 1'b0;
+            park_slot <= '0;
         end else begin
             open_q <= open_next;
             if (quarter_next) begin
                 resume <= open_next && !open_q;
+            end
+            if (quarter_next && open_q && !open_next) begin
+                park_slot <= root_count[4:2];
             end
         end
     end
@@ -115,12 +124,14 @@ module clock_root (
 
     // GATE ENABLES
 
+    // Every gate passes every edge while the synchroniser holds reset, so each
+    // branch takes the reset at once and no stale output survives it.
     always_ff @(posedge clk_mod) begin
         if (!rst_sync_n) begin
             enable_full    <= 1'b1;
             enable_half    <= 1'b1;
-            enable_quarter <= 1'b0;
-            enable_control <= 1'b0;
+            enable_quarter <= 1'b1;
+            enable_control <= 1'b1;
         end else begin
             enable_full    <= open_next;
             enable_half    <= open_next && half_next;
