@@ -57,8 +57,9 @@ the dividers. A half-rate edge passes when ``root_count`` becomes even, and a
 quarter-rate edge when it becomes a multiple of 4, so every clk_div4 edge is
 also a clk_div2 edge and a clk_mod edge. clk_div2 and clk_div4 rise with a
 clk_mod rising edge and stay high for half a clk_mod period. A frame is 32
-clk_mod cycles, and a frame boundary is the edge at which ``root_count``
-becomes 0.
+clk_mod cycles, or eight quarter-rate cycles counted by the decimator's frame
+counter. The reset sequence fixes its boundaries at one place in the 32-cycle
+grid of ``root_count``, and a park keeps them there.
 
 .. list-table:: Gates
    :header-rows: 1
@@ -94,9 +95,14 @@ a two-flop reset synchroniser on its own clock, asserted asynchronously and
 released on a clock edge. These four flops are the only ones with an
 asynchronous reset, because no ASAP7 scan flop has one.
 
-After the rst_mod_n synchroniser releases, ``root_count`` starts from 0 and the
-core reset ``rst_core_n`` stays low for 32 more clk_mod cycles, so every
-divided branch sees at least eight of its own edges in reset. Each unit
+While the rst_mod_n synchroniser holds reset, ``root_count`` stays at 0 and
+every gate passes every clk_mod edge, so each branch takes the reset within
+four clk_mod cycles and bb_valid falls at once. The raw core reset also
+blocks the coefficient banks' port, because the control branch runs at the
+full rate for those first edges. After the synchroniser releases,
+``root_count`` starts from 0 and the core reset ``rst_core_n`` stays low for
+32 more clk_mod cycles, so every divided branch sees at least eight of its own
+edges in reset at its own rate. Each unit
 registers ``rst_core_n`` twice on its own clock and uses the result as a
 synchronous reset. A reset pulse of any width that reaches the synchroniser
 gives the full internal reset sequence.
@@ -304,6 +310,28 @@ boundary. Register writes to the estimator state take effect at the next frame
 boundary as well. The schedule and the order of a write against an update are
 in the interface specification.
 
+The loop acquires phase slowly, because phase_step is at most 65535, or 1.41
+degrees per iteration, and the nominal interleave of 222 ps already puts B
+45 degrees ahead of A. Software therefore writes the offset 0x200000 (45
+degrees) before it enables the loop, and the loop then only trims. With
+gain_step 64, delay_step 1, phase_step 2048 and freq_step 0 it settles within
+30 iterations on one-sided wideband input for these mismatches of channel B:
+
+* gain error up to 10% either way
+* phase error up to 0.6 degrees either way beyond the nominal 45 degrees
+* delay error up to 400 ps either way, once the offset holds the carrier phase
+  of that delay
+
+Settled means gain within two steps, d within 3/64 sample and the table angle
+within 1 degree. The rotator applies the offset in table steps of 0.35
+degrees, and on one-sided input a residual delay of a few 1/64 sample trades
+against a fraction of a degree of phase, so the loop rests anywhere in that
+window. A frequency offset needs a coarser phase step. With phase_step 16384
+and freq_step 4, offsets up to 500 Hz either way settle within 30 iterations.
+From reset, phase_step 65535 brings the table angle within 5 degrees of 45
+degrees in 29 iterations. A single tone cannot tell delay from phase, so on
+narrowband input d stays wherever the phase term has settled.
+
 Park and wake
 -------------
 
@@ -311,10 +339,10 @@ Park and wake
 clk_mod, and the full-rate, half-rate and quarter-rate gates open and close
 together at a frame boundary, after the last quarter-rate cycle of a frame in
 which bb_valid is low. While parked, the whole datapath holds its state,
-bb_valid stays low and bb_clk stops. Wake reopens the gates at a frame
-boundary, and the flush count applies again. Because the phase counter keeps
-running, the frames after a wake stay aligned with the clk_mod cycles as they
-were before the park.
+bb_valid stays low and bb_clk stops. The root cluster notes the quarter-rate
+slot of ``root_count`` at which the park began and reopens the gates only in
+that slot, so the frames after a wake keep their place in the 32-cycle grid.
+The flush count applies again after every wake.
 
 A pending register access opens the control gate, so the register file can
 read and write the coefficient banks while the datapath is parked. The ring
@@ -325,5 +353,62 @@ and, after reset, until ``ready`` is high.
 Measured behaviour
 ------------------
 
-The figures in this section come from the model (``make model``) and are
-filled in as the model runs are recorded in ``runs/``.
+These figures come from the Python model. ``python3 model/mirror.py`` gives the
+mirror rejection and ``python3 model/convergence.py`` the estimator figures.
+Both drive the model with the behavioural modulator pair, a fourth-order
+bandpass error-feedback loop with a 16-level quantizer at 2.25 GS/s.
+
+Mirror rejection
+~~~~~~~~~~~~~~~~
+
+Both channels receive tones at +5 and +17.5 MHz from the carrier (amplitude
+1.9 of the quantizer's 8), channel B samples at channel A's instants, and the
+correction is the identity. We compare each tone with its mirror at the
+half-band output over 14,400 samples, with both tones on exact bins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - I/Q alignment
+     - mirror at -5 MHz
+     - mirror at -17.5 MHz
+   * - Q by 1.25 samples, I by 1 (as specified)
+     - 112 dB
+     - 97 dB
+   * - none, both rails by 1 sample
+     - 43 dB
+     - 32 dB
+   * - I by 1.25 samples, Q by 1
+     - 37 dB
+     - 26 dB
+
+The aligned figures are close to the noise floor of the measurement. A
+quarter-sample delay on I instead of Q doubles the 444 ps skew, so it is 6 dB
+worse than no alignment at all.
+
+Estimator convergence
+~~~~~~~~~~~~~~~~~~~~~
+
+Channel B samples 222 ps after A with a gain of 0.95. The loop runs with the
+steps of the Estimator section, starts from the offset 0x200000 and takes 293
+frames per iteration, the schedule of the RTL. Residuals are averaged over
+iterations 31 to 40 and taken against the true delay (8/64 sample) and phase
+(45 degrees), the phase as the angle that the rotator table applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stimulus
+     - iterations to settle
+     - residual delay
+     - residual phase
+   * - tone at +3.1 MHz
+     - 12
+     - -69 ps
+     - +0.18 degrees
+   * - noise from +1 to +60 MHz
+     - 12
+     - -19 ps
+     - +0.21 degrees
+
+The tone is judged on gain and phase only, since its delay is not observable.

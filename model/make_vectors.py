@@ -1,0 +1,351 @@
+from dataclasses import replace
+from pathlib import Path
+
+import numpy as np
+
+import convergence
+import estimator as est
+import marina_ddc_model as ddc
+import profiles
+import stimulus as st
+from mirror import MIRROR_TONES
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+RELEASE = 16               # rst_mod_n goes high after this edge
+LOAD_CYCLES = 12000        # profile 0 through the ring and run = 1, with margin
+PROFILE_LOAD_CYCLES = 150000
+RUN_WRITE_CYCLES = 3000    # run = 1 again after a reset
+PARK_CYCLES = 28000        # several parks and wakes after the load
+OUTPUTS = 80
+TAIL = 256                 # after the newest sample of the last expected frame
+FLUSH_CYCLES = ddc.FLUSH_FRAMES * ddc.CYCLES_PER_FRAME
+OUTPUT_CYCLES = OUTPUTS * ddc.CYCLES_PER_FRAME
+
+TWO_TONES = st.Tones(((5.0e6, 1.9, 0.0), (-3.0e6, 1.9, 1.0)))
+SATURATING_TONE = st.Tones(((2.0e6, 4.0, 0.0),))
+PARK_WORDS = (0x2323, 0xEDED)   # mixed I = 3 and Q = -2 on both channels
+
+ESTIMATOR_ITERATIONS = 20
+ESTIMATOR_READ_AFTER = 16
+ESTIMATOR_STARTS = (8000, 11000, 14000)   # cycles after the release
+ESTIMATOR_SCHEDULES = (est.Schedule(293, 0, 290), est.Schedule(293, 2, 290), est.Schedule(80, 0, 72))
+
+IDENTITY_PROFILE = 0
+ALTERNATE_PROFILE = 2
+SATURATION_PROFILE = 6
+NO_PARAMS = (0, 0, 0, 0)
+
+
+# FILES
+
+def write_hex(path, values, digits):
+    mask = (1 << (4 * digits)) - 1
+    path.write_text("".join(f"{int(v) & mask:0{digits}x}\n" for v in values))
+
+
+def write_frames(path, frames):
+    write_hex(path, [(int(i) & 0xFFFF) << 16 | (int(q) & 0xFFFF) for i, q in frames], 8)
+
+
+def write_case(name, words, frames, profile, extra=NO_PARAMS, files=None):
+    folder = CASES / name
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "mod_data.hex", words, 4)
+    write_frames(folder / "expected.hex", frames)
+    write_hex(folder / "params.hex", [len(words), RELEASE, len(frames), profile, *extra], 8)
+    for file_name, more in (files or {}).items():
+        write_frames(folder / file_name, more)
+    return len(words), len(frames)
+
+
+def expected(words, release, profile, correction=ddc.IDENTITY, end=None):
+    end = len(words) - TAIL if end is None else end
+    return ddc.run(words[:end], release, profiles.PROFILE_TAPS[profile], correction)
+
+
+# CASES
+
+def workload_words(cycles):
+    return st.modulator_pair(TWO_TONES, cycles, st.NOMINAL_B, seed=1)
+
+
+def standard_length(load=LOAD_CYCLES):
+    return RELEASE + load + FLUSH_CYCLES + OUTPUT_CYCLES + TAIL
+
+
+def simple_case(name, words, profile=IDENTITY_PROFILE):
+    frames = expected(words, RELEASE, profile)
+    assert np.count_nonzero(frames[ddc.FLUSH_FRAMES:]) > 0
+    return name, write_case(name, words, frames, profile), profile, NO_PARAMS
+
+
+def saturation_case():
+    words = st.modulator_pair(SATURATING_TONE, standard_length(), st.NOMINAL_B, seed=3)
+    frames = expected(words, RELEASE, SATURATION_PROFILE)
+    for rail in (0, 1):
+        assert 32767 in frames[:, rail] and -32768 in frames[:, rail]
+    return "saturation", write_case("saturation", words, frames, SATURATION_PROFILE), SATURATION_PROFILE, NO_PARAMS
+
+
+def reset_mod_case():
+    assert_cycle = standard_length() - TAIL - OUTPUT_CYCLES // 2
+    release_again = assert_cycle + 200
+    cycles = release_again + RUN_WRITE_CYCLES + FLUSH_CYCLES + OUTPUT_CYCLES + TAIL
+    words = workload_words(cycles)
+    before = expected(words, RELEASE, IDENTITY_PROFILE, end=assert_cycle)
+    after = expected(words, release_again, IDENTITY_PROFILE)
+    extra = (assert_cycle, release_again, 0, 0)
+    sizes = write_case("reset_mod", words, before, IDENTITY_PROFILE, extra, {"expected_after_reset.hex": after})
+    return "reset_mod", sizes, IDENTITY_PROFILE, extra
+
+
+def park_case():
+    cycles = RELEASE + LOAD_CYCLES + PARK_CYCLES
+    words = np.array([PARK_WORDS[c % 2] for c in range(cycles)], dtype=np.int64)
+    frames = expected(words, RELEASE, IDENTITY_PROFILE)
+    assert len({tuple(f) for f in frames[ddc.FLUSH_FRAMES:]}) == 1
+    return "park", write_case("park", words, frames, IDENTITY_PROFILE), IDENTITY_PROFILE, NO_PARAMS
+
+
+def profile_case():
+    words = workload_words(standard_length(PROFILE_LOAD_CYCLES) + OUTPUT_CYCLES)
+    frames = expected(words, RELEASE, IDENTITY_PROFILE)
+    alternate = expected(words, RELEASE, ALTERNATE_PROFILE)
+    assert np.any(frames[ddc.FLUSH_FRAMES:] != alternate[ddc.FLUSH_FRAMES:])
+    extra = (ALTERNATE_PROFILE, 0, 0, 0)
+    sizes = write_case("profile", words, frames, IDENTITY_PROFILE, extra, {"expected_alt.hex": alternate})
+    return "profile", sizes, IDENTITY_PROFILE, extra
+
+
+def window(values, modulus=None):
+    low, high = min(values), max(values)
+    centre = (low + high + 1) // 2
+    tolerance = max(centre - low, high - centre)
+    return (centre % modulus if modulus else centre), tolerance
+
+
+def estimator_case(name, envelope):
+    steps = convergence.TEST_STEPS
+    start = est.State(offset=convergence.NOMINAL_OFFSET)
+    cycles = (RELEASE + max(ESTIMATOR_STARTS)
+              + ESTIMATOR_ITERATIONS * est.RTL_SCHEDULE.iteration_frames * ddc.CYCLES_PER_FRAME + TAIL)
+    channel = replace(st.NOMINAL_B, gain=convergence.GAIN_MISMATCH)
+    words = st.modulator_pair(envelope, cycles, channel, seed=9)
+
+    # The loop is run from several start frames and schedules, because the
+    # RTL's start and exact capture instants differ from the model's.
+    samples = np.asarray(words[RELEASE + ddc.RTL_ALIGNMENT.first_cycle:], dtype=np.int64)
+    delays = []
+    offsets = []
+    for cycle in ESTIMATOR_STARTS:
+        for schedule in ESTIMATOR_SCHEDULES:
+            first = cycle // ddc.CYCLES_PER_FRAME
+            history = est.closed_loop(samples, steps, ESTIMATOR_ITERATIONS, first, schedule, start)
+            for state in history[ESTIMATOR_READ_AFTER:]:
+                delays.append(state.delay)
+                offsets.append(convergence.signed24(state.offset))
+    delay, delay_tolerance = window(delays)
+    offset, offset_tolerance = window(offsets, 1 << 24)
+    # The loop rests on a rotator table boundary (16384 units of offset),
+    # and which boundary depends on small differences in the captured samples.
+    delay_tolerance = max(delay_tolerance, 2) + steps.delay
+    offset_tolerance = max(offset_tolerance, 1 << 14) + steps.phase
+
+    frames = expected(words, RELEASE, IDENTITY_PROFILE, est.correction(start))
+    extra = (delay, delay_tolerance, offset, offset_tolerance)
+    return name, write_case(name, words, frames, IDENTITY_PROFILE, extra), IDENTITY_PROFILE, extra
+
+
+# README
+
+README_HEAD = """Test cases
+==========
+
+These files are written by ``model/make_vectors.py`` from the bit-exact model
+in ``model/``. Regenerate them with ``python3 model/make_vectors.py``. The
+generator uses fixed seeds, so a rerun gives the same files.
+
+.. list-table:: Files
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - profiles.hex
+     - 256 lines of 16 hex digits, coefficient bank 0 in lines 0 to 127 and
+       bank 1 in lines 128 to 255, profile n word t at address 8n + t
+   * - CASE/mod_data.hex
+     - one 4-digit word per clk_mod cycle, line n presented at rising edge n
+       of the simulation
+   * - CASE/expected.hex
+     - one 8-digit word ``{{bb_i, bb_q}}`` per frame after the rst_mod_n
+       release, 00000000 in the 16 flush frames
+   * - CASE/params.hex
+     - eight 8-digit values: N (lines of mod_data.hex), R (release edge),
+       F (lines of expected.hex), profile, A, B, C and D
+   * - reset_mod/expected_after_reset.hex
+     - frames after the second release, counted from that release
+   * - profile/expected_alt.hex
+     - frames for the alternate profile
+
+rst_mod_n is released after edge {release} in every case. Frame f of
+expected.hex is the f-th frame after the release, counted on the free-running
+frame grid, so a frame that passes while the path is parked keeps its line.
+bb_valid for frame f rises with clk_mod edge R + {valid_edge} + 32 (f - 16), so
+frame 16 is the first output after a release when the path runs from the
+release on. A testbench that parks before the first output numbers its frames
+from R in this way.
+Every expected frame ends at least {tail} cycles before the end of mod_data.hex.
+The time before the first output allows {load} cycles for loading profile 0
+through the ring and writing run = 1.
+
+Stimulus
+--------
+
+Both channels come from a behavioural fourth-order bandpass sigma-delta
+modulator at 2.25 GS/s centred at fs/4 (noise transfer function
+(1 + z^-2)^2, 16 levels from -8 to 7, dither of 0.1 LSB). An RF amplitude of 4
+at the modulator gives full scale at bb_i and bb_q with a unity-gain profile.
+Channel B samples 222 ps after channel A (the nominal interleave) unless the
+table says otherwise, which is 45 degrees of the carrier and 0.125 half-rate
+samples of delay. Frequencies are given relative to the carrier.
+
+.. list-table:: Cases
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - profile
+     - N (cycles)
+     - F (frames)
+     - A, B, C, D
+"""
+
+STIMULUS_TEXT = {
+    "workload": "tones at +5 and -3 MHz, amplitude 1.9 each (about -6.5 dBFS)",
+    "mirror": "tones at +5 and +17.5 MHz, amplitude 1.9 each, channel B at channel A's instants",
+    "saturation": "tone at +2 MHz, amplitude 4, so the gain-2 profile saturates most outputs",
+    "reset_mod": "as workload",
+    "reset_ring": "as workload",
+    "park": "constant words 0x2323 and 0xEDED on even and odd cycles (mixed I = 3, Q = -2)",
+    "profile": "as workload, with {load} cycles allowed for loading all profiles",
+    "estimator_narrow": "tone at +3.1 MHz, amplitude 1.9, channel B gain 0.95",
+    "estimator_wide": "noise from +1 to +60 MHz, rms 1.6, channel B gain 0.95",
+}
+
+README_TAIL = """
+Case notes
+----------
+
+* reset_mod. rst_mod_n is asserted again at cycle A and released after edge B.
+  expected.hex covers the frames before A, and expected_after_reset.hex holds
+  the frames after the second release, counted from that release.
+* profile. expected.hex is for profile {identity} and expected_alt.hex for the
+  profile in A ({alternate}).
+* estimator_narrow and estimator_wide. The testbench writes the steps below and
+  the offset 0x200000 (45 degrees, the carrier phase of the nominal
+  interleave) after run = 1, because the estimator is clocked only while the
+  path runs, and then enables the estimator. It reads the state once the
+  iteration count has reached {read_after}, which takes {read_cycles} cycles
+  at {iteration_frames} frames per iteration. A and B are the expected delay d and its
+  tolerance (1/64 sample), C and D the expected offset and its tolerance. The
+  window holds every state that the model reaches from iteration {read_after}
+  to {last}, with the loop started {starts} cycles after the release and with
+  several iteration schedules. It is widened to at least one rotator table
+  step of offset and two of d, plus one step. expected.hex holds the outputs
+  with taps 0, 16384, 0, 0 and the written offset, so it applies only until the
+  first update.
+
+.. list-table:: Estimator steps
+   :header-rows: 1
+
+   * - gain_step
+     - delay_step
+     - phase_step
+     - freq_step
+   * - {gain}
+     - {delay}
+     - {phase}
+     - {frequency}
+
+Coefficient profiles
+--------------------
+
+profiles.hex holds both coefficient banks, bank 0 in lines 0 to 127 and bank 1
+in lines 128 to 255, with profile n word t at address 8n + t.
+
+.. list-table::
+   :header-rows: 1
+
+   * - profile
+     - taps
+{profile_rows}
+"""
+
+PROFILE_TEXT = (
+    "lowpass, -1.2 dB at 14 MHz and -18 dB at 21.2 MHz, Kaiser window (default)",
+    "lowpass, cutoff 11 MHz",
+    "lowpass, cutoff 6 MHz",
+    "lowpass, cutoff 22 MHz",
+    "single tap 32767 at k = 0",
+    "single tap 32767 at k = 63",
+    "profile 0 doubled (gain 2)",
+    "profile 0 negated (gain -1)",
+    "all 64 taps 512 (moving average)",
+    "profile 0 design at gain 0.5",
+    "lowpass, cutoff 17.5 MHz, Blackman window",
+    "profile 0 with every odd tap negated (band moved to half the input rate)",
+    "random taps in -4096..4095",
+    "32767, 32767, -32768, -32768 repeated",
+    "lowpass, cutoff 2.5 MHz",
+    "single tap -32768 at k = 31",
+)
+
+
+def readme(rows, steps):
+    iteration_frames = est.RTL_SCHEDULE.iteration_frames
+    text = README_HEAD.format(release=RELEASE, tail=TAIL, load=LOAD_CYCLES,
+                              valid_edge=ddc.RTL_ALIGNMENT.valid_edge)
+    for name, (cycles, frames), profile, extra in rows:
+        stimulus = STIMULUS_TEXT[name].format(load=PROFILE_LOAD_CYCLES)
+        values = ", ".join(str(v) for v in extra)
+        text += f"   * - {name}\n     - {stimulus}\n     - {profile}\n     - {cycles}\n     - {frames}\n     - {values}\n"
+    profile_rows = "".join(f"   * - {n}\n     - {t}\n" for n, t in enumerate(PROFILE_TEXT))
+    text += README_TAIL.format(identity=IDENTITY_PROFILE, alternate=ALTERNATE_PROFILE,
+                               read_after=ESTIMATOR_READ_AFTER, last=ESTIMATOR_ITERATIONS,
+                               read_cycles=ESTIMATOR_READ_AFTER * iteration_frames * ddc.CYCLES_PER_FRAME,
+                               iteration_frames=iteration_frames,
+                               starts=" to ".join(str(c) for c in (min(ESTIMATOR_STARTS), max(ESTIMATOR_STARTS))),
+                               gain=steps.gain, delay=steps.delay, phase=steps.phase,
+                               frequency=steps.frequency, profile_rows=profile_rows)
+    return text
+
+
+# MAIN
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    banks = profiles.bank_words()
+    write_hex(CASES / "profiles.hex", banks[0] + banks[1], 16)
+
+    workload = workload_words(standard_length())
+    mirror = st.modulator_pair(st.Tones(MIRROR_TONES), standard_length(), st.Channel(), seed=2)
+    rows = [
+        simple_case("workload", workload),
+        simple_case("mirror", mirror),
+        saturation_case(),
+        reset_mod_case(),
+        simple_case("reset_ring", workload),
+        park_case(),
+        profile_case(),
+        estimator_case("estimator_narrow", convergence.NARROW),
+        estimator_case("estimator_wide", convergence.WIDE),
+    ]
+
+    (CASES / "README.rst").write_text(readme(rows, convergence.TEST_STEPS))
+    for name, (cycles, frames), profile, extra in rows:
+        print(f"{name}: {cycles} cycles, {frames} frames, profile {profile}, params {extra}")
+
+
+if __name__ == "__main__":
+    main()
