@@ -268,7 +268,10 @@ module register_file (
             coef_request <= 1'b0;
             coef_write   <= 1'b0;
             coef_pointer <= '0;
-            coef_data    <= '{default: '0};
+            coef_data[0] <= '0;
+            coef_data[1] <= '0;
+            coef_data[2] <= '0;
+            coef_data[3] <= '0;
         end else begin
             if (phase == PERFORM) begin
                 if (access_write && (access_address == ADDRESS_COEF_ADDRESS)) begin
