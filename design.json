@@ -31,7 +31,8 @@
   "bench": {
     "top": "marina_ddc_tb",
     "files": [
-      "tb/*.sv"
+      "tb/ring_driver.sv",
+      "tb/marina_ddc_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -40,16 +41,19 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=mirror",
+      "+test=saturation",
       "+test=reset_mod",
       "+test=reset_ring",
       "+test=park",
       "+test=profile",
       "+test=estimator_narrow",
       "+test=estimator_wide",
-      "+test=mirror",
       "+test=ring_phase",
-      "+test=saturation"
-    ]
+      "+test=registers",
+      "+test=reset_access"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/marina_ddc_model.py",

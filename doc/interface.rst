@@ -316,15 +316,24 @@ rst_ring_n alone            The node keeps forwarding with the hop decrement,
   the reset, at least 60 ns after the old request fell. The register file has
   then dropped any acknowledge of the old transfer and the node's synchroniser
   shows it low.
-* A frame whose strobe is sampled on one of the first four clk_ring edges
+* A frame whose strobe is sampled on one of the first two clk_ring edges
   after rst_ring_n rises is not seen by the node and returns 0x00.
 * After reset and after every wake, bb_valid stays low for the first 16 frames
   (the flush count). The first valid sample after that is bit exact.
-* While rst_mod_n is held low the register file gets no clock and keeps its
-  state, and ``ready`` is taken low only after release. A frame sent then
-  returns LATE or DROPPED and is not performed, because the register file
-  performs an access only on the third control edge after it takes the
-  request, and its own reset arrives before that edge.
+* While the rst_mod_n synchroniser holds reset, every clock gate passes every
+  clk_mod edge, so the register file takes its reset within four clk_mod
+  cycles and ``ready`` falls at once. It performs an access only on the third
+  control edge after it takes a request, so a request taken in the first edges
+  of a reset is cut by that reset and not performed. A frame sent while
+  rst_mod_n is low returns NOT_READY, LATE or DROPPED and is not performed.
+* The control gate stays open while the register file is busy with an access,
+  as well as while the request or the acknowledge is high. An access whose
+  request is dropped half way by rst_ring_n therefore runs to its end, and the
+  register file drops its acknowledge before the node can raise the next
+  request.
+* The ring node takes the reset synchroniser's output without further stages,
+  so its reset holds from the first clk_ring edge after rst_ring_n falls. No
+  byte that arrives after rst_ring_n falls raises a request.
 
 No port accepts a transfer while the logic behind it is in reset: mod_data
 samples reach no output while bb_valid is held low, and the ring node performs

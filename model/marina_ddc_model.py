@@ -15,7 +15,7 @@ import numpy as np
 
 @dataclass(frozen=True)
 class Alignment:
-    first_cycle: int = 36        # mod_data cycle of full-rate sample 0, from R
+    first_cycle: int = 40        # mod_data cycle of full-rate sample 0, from R
     mixer_parity: int = 0        # m at full-rate sample 0
     cic_phase: int = 1           # comb input k follows full-rate sample 2k + cic_phase
     halfband_phase: int = 0      # x[j] ends with merge sample 2j + halfband_phase

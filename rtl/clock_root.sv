@@ -8,6 +8,7 @@ module clock_root (
     input  logic ring_request,     // clk_ring domain, asynchronous here
     input  logic rf_acknowledge,   // control domain
     input  logic rf_ready,         // control domain
+    input  logic rf_busy,          // control domain
     output logic clk_full,
     output logic clk_half,
     output logic clk_quarter,
@@ -24,6 +25,7 @@ module clock_root (
     logic       run_q;
     logic       acknowledge_q;
     logic       ready_q;
+    logic       busy_q;
     logic       open_q;
     logic       open_next;
     logic [2:0] park_slot;         // quarter-rate slot of the frame boundary
@@ -75,10 +77,12 @@ module clock_root (
             run_q         <= 1'b0;
             acknowledge_q <= 1'b0;
             ready_q       <= 1'b0;
+            busy_q        <= 1'b0;
         end else begin
             run_q         <= run;
             acknowledge_q <= rf_acknowledge;
             ready_q       <= rf_ready;
+            busy_q        <= rf_busy;
         end
     end
 
@@ -136,7 +140,7 @@ module clock_root (
             enable_full    <= open_next;
             enable_half    <= open_next && half_next;
             enable_quarter <= open_next && quarter_next;
-            enable_control <= quarter_next && (open_next || ring_request_sync || acknowledge_q || !ready_q);
+            enable_control <= quarter_next && (open_next || ring_request_sync || acknowledge_q || busy_q || !ready_q);
         end
     end
 

@@ -41,6 +41,7 @@ module marina_ddc (
     logic ring_request;
     logic rf_acknowledge;
     logic rf_ready;
+    logic rf_busy;
 
     clock_root u_clock_root (
         .clk_mod           (clk_mod),
@@ -51,6 +52,7 @@ module marina_ddc (
         .ring_request      (ring_request),
         .rf_acknowledge    (rf_acknowledge),
         .rf_ready          (rf_ready),
+        .rf_busy           (rf_busy),
         .clk_full          (clk_full),
         .clk_half          (clk_half),
         .clk_quarter       (clk_quarter),
@@ -319,6 +321,7 @@ module marina_ddc (
         .acknowledge       (rf_acknowledge),
         .read_data         (rf_read_data),
         .ready             (rf_ready),
+        .busy              (rf_busy),
         .running           (running),
         .run               (run),
         .profile           (profile),

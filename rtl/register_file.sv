@@ -9,6 +9,7 @@ module register_file (
     output logic        acknowledge,
     output logic [15:0] read_data,
     output logic        ready,
+    output logic        busy,
     input  logic        running,
     output logic        run,
     output logic [3:0]  profile,
@@ -172,10 +173,9 @@ module register_file (
     // A request is served only on a rising request_sync: after reset and
     // after every acknowledge the request must first be seen low, so an
     // access cut by either reset is never performed twice.
-    // The control clock stops while rst_mod_n is held, so after its release
-    // this block sees two edges with its old state before the local reset
-    // arrives. An access is therefore performed on the third edge after the
-    // request is taken, and a request raised during the reset is never served.
+    // An access is performed on the third edge after the request is taken,
+    // so a request taken in the first edges of a reset, before the local
+    // reset arrives, is cut and never served.
     always_ff @(posedge clk) begin
         if (!rst_local_n) begin
             phase          <= WAIT_LOW;
@@ -230,6 +230,10 @@ module register_file (
             endcase
         end
     end
+
+    // Busy keeps the control gate open until an access has run its course,
+    // even when the ring reset drops the request half way.
+    assign busy = (phase == DECODE) || (phase == PERFORM) || (phase == COEFFICIENT);
 
     // CONTROL AND STATUS
 

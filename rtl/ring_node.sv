@@ -29,7 +29,6 @@ module ring_node (
     localparam logic [2:0] STATUS_NOT_READY = 3'd4;
     localparam logic [2:0] STATUS_DROPPED   = 3'd5;
 
-    logic        rst_stage;
     logic        rst_local_n;
     logic        acknowledge_sync;
     logic        ready_sync;
@@ -51,10 +50,9 @@ module ring_node (
 
     // LOCAL RESET
 
-    always_ff @(posedge clk) begin
-        rst_stage   <= rst_n;
-        rst_local_n <= rst_stage;
-    end
+    // The node takes the reset synchroniser's output without further stages,
+    // so no byte that arrives after rst_ring_n falls can raise a request.
+    assign rst_local_n = rst_n;
 
     // HANDSHAKE SYNCHRONISERS
 
