@@ -107,17 +107,17 @@ their section in the interface specification.
        cycles between outputs. Its activity gives the power figures.
      - Output, Control
      - ``+test=workload``
-     - FAIL, frame 400 (alignment)
+     - PASS
    * - mirror
      - Bit-exact check of the mirror case.
      - DR-2
      - ``+test=mirror``
-     - FAIL, frame 400 (alignment)
+     - PASS
    * - saturation
      - Bit-exact check of the saturation case, with +32767 and -32768 outputs.
      - Output
      - ``+test=saturation``
-     - FAIL, frame 400 (alignment)
+     - PASS
    * - reset_mod
      - rst_mod_n falls at cycle A while the path runs and a trigger's
        acknowledge is in flight, and rises after edge B. A GAIN_STEP write
@@ -128,7 +128,7 @@ their section in the interface specification.
        the first one against ``expected_after_reset.hex``.
      - DR-5, DR-6, R2-2, Resets
      - ``+test=reset_mod``
-     - FAIL, frame 400 (alignment)
+     - PASS
    * - reset_ring
      - While outputs are compared, rst_ring_n cuts a GAIN_STEP write at byte
        6, and a read lies inside the reset. Both must return 0x00. The read
@@ -138,7 +138,7 @@ their section in the interface specification.
        keeps running bit exact.
      - Resets
      - ``+test=reset_ring``
-     - FAIL, frame 400 (alignment)
+     - PASS
    * - park
      - Parks and wakes eight times, with the run = 0 request at each of the
        eight quarter-rate phases of the frame and the wake at another phase.
@@ -158,7 +158,7 @@ their section in the interface specification.
        back against ``profiles.hex``.
      - DR-1, R2-2, Coefficient banks
      - ``+test=profile``
-     - FAIL, frame 772 (alignment)
+     - PASS
    * - estimator_narrow
      - Runs the estimator with the model's steps from the offset 0x200000
        and reads the state after 16 iterations. d must lie within A +- B,
@@ -179,7 +179,7 @@ their section in the interface specification.
        the right value.
      - DR-4, Read slot
      - ``+test=ring_phase``
-     - FAIL, frame 699 (alignment)
+     - PASS
    * - registers
      - Reset value of all 128 addresses, field masks of the read-write
        registers, writes to read-only and unlisted addresses, STATUS
@@ -202,40 +202,80 @@ their section in the interface specification.
        never when the reset comes before byte 4, and the next access works.
      - DR-5, R2-3, Resets
      - ``+test=reset_access``
-     - FAIL, ring reset
+     - PASS
 
 Results
 -------
 
-The results above are from the last run on the working tree, RTL and vectors
-as they stood, built with Verilator 5.046 (``--binary --timing``, ``-O1``).
-One run takes 0.04 s to 0.9 s, and all twelve take about 2.5 s together.
+The last result column comes from ``signoff run signoff/marina_ddc.toml
+--only lock,design,bench`` on commit 4cbc9e5: 16 of 16 bench items passed, and
+the workload run gave ``bench_full_rate_cycles_per_sample`` = 32. One run takes
+0.04 s to 0.9 s, and all twelve take about 3 s together.
 
-The seven value failures have one cause. The RTL takes its first full-rate
-sample four cycles later than the model's alignment (first mod_data cycle 40
-after R instead of 36). With the model's alignment moved to 40 and the vectors
-regenerated outside the tree, every compared output matches, and every
-run passes except reset_access. The alignment is fixed at integration.
+The first runs of the bench found three faults, each fixed at its cause:
 
-reset_access shows two faults of the ring node under rst_ring_n:
-
-* A COEF_DATA3 write whose byte 4 arrives 8 ns after rst_ring_n falls is
-  still performed, although the node is in reset by then.
-* After a write cut at byte 2 the next access returns DONE with wrong read
-  data, so a read cannot be trusted after a ring reset.
+* The model took its first full-rate sample four cycles earlier than the RTL.
+  The model's alignment moved to cycle R + 40 and the vectors were
+  regenerated.
+* A coefficient write whose request rst_ring_n dropped half way stalled in
+  the register file once the control gate closed. Its late acknowledge then
+  completed the next read with wrong data. The control gate now stays open
+  while the register file is busy.
+* A byte arriving after rst_ring_n fell could still raise a request, because
+  the node took its reset through two more flops. It now takes the reset
+  synchroniser's output directly.
 
 Statuses seen in the rst_mod_n sweep were NOT_READY for the reset before the
 frame, DROPPED up to 15 ns after the request and DONE from 18 ns on. A frame
 taken by the first ring edge after a rst_mod_n release returned NOT_READY, and
 one after a rst_ring_n release returned 0x00.
 
-With the regenerated vectors, workload, park, registers, reset_mod and profile
-also passed from three random starts of every register and memory, and all
-runs but reset_access passed from all ones.
+Before integration, workload, park, registers, reset_mod and profile also
+passed from three random starts of every register and memory, and all runs
+but reset_access passed from all ones. The gate-level runs of signoff's
+gatesim check have not been run yet.
 
 A flipped digit in line 431 of the workload's expected file made the workload
 run fail at frame 430, and one in line 190 of ``expected_after_reset.hex``
 made reset_mod fail at frame 189. Both passed again with the lines restored.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/marina_ddc.toml --only coverage,mutants`` on commit
+4cbc9e5 passed both checks. Seven mutants survived. Each needs a better
+test, and none is answered by a change of the design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - survivor
+     - what a test must do to catch it
+   * - rotator, bit 16 of the rounded I sum inverted in the saturation
+       test
+     - Drive the rotator into saturation (full-scale B at a 45 degree
+       offset). No case saturates the rotator yet.
+   * - frame counter, bit 0 of ``frame_cycle == 6`` inverted, which moves
+       frame_last by one quarter-rate cycle
+     - Check where a park begins against the frame, or the apply cycle of
+       the estimator. The bench sees neither through the ports.
+   * - snapshot gather, local reset stuck low
+     - Compare the estimator state after one iteration exactly with the
+       model. The bench checks only a window after 16 iterations.
+   * - root cluster, reset value of the half-rate enable inverted
+     - Observe the half-rate branch during the synchroniser's reset. Its
+       effect is undone by the 32 cycles of core reset that follow, so it may
+       change no output at all.
+   * - register file, read data loaded in every phase instead of DECODE
+     - Read a register whose value changes between the decode and the
+       acknowledge.
+   * - register file, request fields taken in every idle cycle
+     - The fields are stable whenever a request is seen, so this may change
+       no output.
+   * - estimator, operand register enable stuck at 1
+     - A power-saving enable. The operand is not used outside the tagged
+       cycles, so this may change no output.
 
 Running the bench
 -----------------
