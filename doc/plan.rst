@@ -350,6 +350,258 @@ request is synchronised to the free clk_mod in the root cluster, and the
 control gate stays open until both the request and the acknowledge are low
 and, after reset, until ``ready`` is high.
 
+Floorplan
+---------
+
+The die is a 1.5:1 rectangle, wide in the west to east direction of the data
+flow, and is sized for 54% utilization at the start. The first synthesis of
+the full RTL gave 15,962 um2 of cells and macros in Liberty areas, so the core
+needs 15,962 / 0.54 = 29,560 um2. A 1.5:1 core of that area is
+sqrt(1.5 x 29,560) = 210.6 um wide and 140.4 um high. Rounded to the site
+width (0.054 um) and the row height (0.27 um), the core is 210.546 x 140.4 um
+and starts at (1.62, 1.08). With those margins the die is 213.786 x 142.56 um,
+a ratio of 1.4996. The outline is fixed in ``flow/config.mk``, and the
+floorplan check holds the current netlist to 54% within 2 points.
+
+.. list-table:: Area of the current netlist, in LEF outlines
+   :header-rows: 1
+
+   * - item
+     - count
+     - area (um2)
+   * - standard cells
+     - 107,660
+     - 13,212
+   * - fakeregfile_32x46 (6.08 x 16.8 um)
+     - 8
+     - 817
+   * - fakeram7_128x64 (16.72 x 21.6 um)
+     - 2
+     - 722
+   * - fakeram_256x64 (16.72 x 42.0 um)
+     - 2
+     - 1,404
+   * - total, 54.7% of the core
+     -
+     - 16,155
+
+The regions are sized from their own cells and macros rather than in equal
+thirds. The west region takes the first 15% of the core width (31.6 um) for
+the full-rate logic next to the mod_data pins. The middle region takes the next
+35% (73.7 um) for the half-rate chain, with the estimator and the ring node on
+its north side. The east half (105.3 um) holds the MAC array with ten of the
+twelve macros, the adder trees and the output stage.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - banks
+     - master
+     - place
+     - orientation
+     - pins face
+   * - D0 to D3
+     - fakeregfile_32x46
+     - north edge, at the east end of four equal slots east of C0 and C1
+     - R0
+     - west
+   * - D4 to D7
+     - fakeregfile_32x46
+     - south edge, below D0 to D3
+     - MX
+     - west
+   * - C0, C1
+     - fakeram7_128x64
+     - west side of the east half, just above and below mid-height
+     - MY
+     - east
+   * - snapshot A
+     - fakeram_256x64
+     - south edge of the middle region
+     - MY
+     - east
+   * - snapshot B
+     - fakeram_256x64
+     - south edge, 20 um east of snapshot A
+     - R0
+     - west
+
+The macro placement script finds the banks by master and sorts them by
+instance name, so bank p of the delay line becomes Dp. Each delay bank's
+column pair sits to the west of it, against its pins, and the south row is
+mirrored so that both rows present their pins in the same order toward the
+middle of the array. The coefficient banks face east because their bus
+reaches every column. The snapshot banks face each other across a 20 um
+channel that leads north to the estimator. Every macro is upright, so its pins
+stay on the vertical pin edge and its horizontal M4 supply stripes cross the
+vertical M5 straps. A delay bank or a snapshot bank on an edge sits flush with
+the core.
+
+Rows are cut 3 um to each side of every macro, which leaves room for the pin
+escape on M4, and 1 um above and below it. Taps are placed every 25 um. The
+placer aims at 60% density, and after placement the floorplan check allows at
+most 62% in the east region and 70% in the other two, counted over the area
+outside the macros and their keep-outs.
+
+The pins are placed by side and then by the placer within the side:
+
+* west: clk_mod, rst_mod_n, mod_data (M4)
+* east: bb_clk, bb_i, bb_q, bb_valid (M4)
+* north: clk_ring, rst_ring_n, ring_in_*, ring_out_* (M5)
+* south: scan_mode, scan_en, scan_in, scan_out (M5)
+
+The power grid uses M1 and M2 rails of 0.018 um at the row pitch, M5 straps of
+0.12 um and M6 straps of 0.288 um at a 5.4 um pitch, and M7 straps of 0.544 um
+at a 10.8 um pitch, which carry the block's VDD and VSS pins. Over every macro
+a grid of its own adds M5 straps at a 1.728 um pitch, so at least three pairs
+cross the M4 supply stripes of the narrowest bank. The V6 cuts between M6 and
+M7 stand at a 0.08 um pitch, because the default arrays leave 34 nm between
+cuts where the rule wants 45. Nothing is routed above M7.
+
+Right after the floorplan every DFFHQN flop becomes the SDFH of the same drive
+and threshold voltage, so that placement and repair see the scan flops. Its SE
+pin goes to scan_en and its SI pin back to its own QN until the chains are
+stitched. The first stage of each synchroniser stays a plain flop.
+
+Constraints
+-----------
+
+Two SDC files constrain the block: ``constraints/func.sdc`` for the
+functional mode and ``constraints/shift.sdc`` for scan shift. Times are in ps
+and loads in fF, as in the ASAP7 libraries. Both files are written to be
+read again after the clock tree is built, with ``clock_tree_built`` set. They
+then propagate every clock and count port delays from the mean clock arrival
+at the port registers.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - defined on
+     - waveform
+     - setup uncertainty
+   * - func
+     - clk_mod
+     - port clk_mod
+     - 888.9 ps
+     - 26.7 ps
+   * - func
+     - clk_div2
+     - half-rate gate output
+     - clk_mod edges 1, 2 and 5
+     - 53.3 ps
+   * - func
+     - clk_div4
+     - quarter-rate and control gate outputs
+     - clk_mod edges 1, 2 and 9
+     - 106.7 ps
+   * - func
+     - bb_clk
+     - port bb_clk
+     - clk_mod edges 7, 11 and 15
+     - 106.7 ps
+   * - func
+     - clk_ring
+     - port clk_ring
+     - 10 ns
+     - 300 ps
+   * - shift
+     - clk_mod
+     - port clk_mod
+     - 10 ns
+     - 300 ps
+   * - shift
+     - clk_ring
+     - port clk_ring
+     - 10 ns
+     - 300 ps
+
+Hold uncertainty is 10 ps on every clock. Cell and net delays are derated by
+5% early and late, and the cell delays of the three SRAM masters by 10%,
+because they have only a typical view. bb_clk rises three clk_mod periods
+after the quarter-rate edge that launches the east outputs, as the forwarded
+clock register makes it.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - clock
+     - max
+     - min
+   * - func
+     - mod_data (in)
+     - clk_mod, mean arrival
+     - 310 ps
+     - 0
+   * - func
+     - bb_i, bb_q, bb_valid (out)
+     - bb_clk at its pin
+     - 1780 ps
+     - 0
+   * - func
+     - ring_in_data, ring_in_strobe (in)
+     - clk_ring, mean arrival
+     - 4000 ps
+     - 0
+   * - func
+     - ring_out_data, ring_out_strobe (out)
+     - clk_ring, mean arrival
+     - 4000 ps
+     - 0
+   * - shift
+     - mod_data, scan_in[2:0] (in)
+     - clk_mod, mean arrival
+     - 4000 ps
+     - 0
+   * - shift
+     - bb_clk, bb_i, bb_q, bb_valid, scan_out[2:0] (out)
+     - clk_mod, mean arrival
+     - 4000 ps
+     - 0
+   * - shift
+     - ring_in_data, ring_in_strobe, scan_in[3] (in)
+     - clk_ring, mean arrival
+     - 4000 ps
+     - 0
+   * - shift
+     - ring_out_data, ring_out_strobe, scan_out[3] (out)
+     - clk_ring, mean arrival
+     - 4000 ps
+     - 0
+
+Every input is driven by a BUFx4_ASAP7_75t_R and every output drives 5 fF.
+
+In shift both clocks run at 100 MHz, and the tester's drive and strobe edges
+share each 10 ns cycle with the block. We give the outside 4.0 ns on every
+port in both directions, the same share as the ring ports have in the
+functional mode, and a minimum of 0, so that hold is checked against the
+clock edge itself. That leaves 10 - 4.0 - 0.3 = 5.7 ns inside the block for a
+port path, more than six functional clk_mod periods, so the shift budgets
+never limit the layout. Chains 0 to 2 hold the clk_mod family's flops and
+chain 3 the ring node's, so that no chain crosses between the two clocks.
+This is why scan_in[3] and scan_out[3] are timed against clk_ring.
+
+The exceptions are the same in both modes, except where noted:
+
+* scan_mode and scan_en are held by case analysis, at 0 in func and at 1 in
+  shift.
+* rst_mod_n and rst_ring_n are asynchronous and reach only their reset
+  synchronisers. They carry a set_max_delay with -ignore_clock_latency of
+  400 ps and 1000 ps, which keeps each synchroniser near its pins, and no hold
+  check.
+* The ring handshake between clk_ring and the control domain (clk_div4 and
+  the request synchroniser on clk_mod in func, clk_mod in shift) has two-flop
+  synchronisers and held data. Both directions carry a set_max_delay with
+  -ignore_clock_latency of one clk_mod period (888.9 ps) and no hold check.
+* In func, the path from the forwarded clock register to the bb_clk port is
+  false, because that port carries the clock that the east outputs are timed
+  against.
+
+No multicycle path is set.
+
 Measured behaviour
 ------------------
 

@@ -1,0 +1,76 @@
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+OPENROAD   ?= openroad
+
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS   := $(WORK_HOME)/results/asap7/marina_ddc/base
+KIT       := $(FLOW_HOME)/platforms/asap7
+
+# The platform assigns DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=4 \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan place check-floorplan place-image
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+check-floorplan: place
+	$(OPENROAD) -no_splash -python scripts/check_floorplan.py \
+		--synth $(RESULTS)/1_synth.odb --placed $(RESULTS)/3_place.odb --config flow/config.mk
+
+place-image: place
+	$(ORFS) 3_place.odb.def
+	$(PYTHON_EXE) flow/layout_image.py --def $(RESULTS)/3_place.odb.def \
+		--lef $(KIT)/lef/asap7_tech_1x_201209.lef \
+		      $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		      $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		      $(KIT)/lef/fakeregfile_32x46.lef \
+		      $(KIT)/lef/fakeram7_128x64.lef \
+		      $(KIT)/lef/fakeram_256x64.lef \
+		--technology $(KIT)/KLayout/asap7.lyt --layers $(KIT)/KLayout/asap7.lyp \
+		--png runs/marina_ddc_placed.png
+
+# MODEL AND VECTORS
+
+.PHONY: vectors model-test four-state scan-shift early function ci
+
+vectors:
+	$(PYTHON_EXE) model/make_vectors.py
+
+model-test:
+	$(PYTHON_EXE) model/test_model.py
+
+# SIMULATION CHECKS OF THE PROJECT'S OWN
+
+four-state:
+	$(PYTHON_EXE) scripts/four_state_sim.py
+
+scan-shift:
+	$(PYTHON_EXE) scripts/scan_shift_sim.py
+
+# SIGNOFF GROUPS
+
+function:
+	signoff run signoff/marina_ddc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+early: place
+	signoff run signoff/marina_ddc.toml --early $(RESULTS)/3_place.odb
+
+# CONTINUOUS INTEGRATION
+
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,199 @@
+set block [ord::get_db_block]
+set ::clock_gates {
+    full    u_clock_root/u_gate_full/u_icg
+    half    u_clock_root/u_gate_half/u_icg
+    quarter u_clock_root/u_gate_quarter/u_icg
+    control u_clock_root/u_gate_control/u_icg
+}
+
+proc is_clock_buffer {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# Nets below a root that drive clock pins other than buffers
+proc leaf_nets {net} {
+    set leaves {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_clock_buffer $inst]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend leaves {*}[leaf_nets $output]
+            }
+        } else {
+            incr sinks
+        }
+    }
+    if {$sinks > 0} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+# Branch of a clock net: the gate or port that it leads back to through buffers
+proc branch_of {net} {
+    global clock_gates branch_cache
+    set name [$net getName]
+    if {[info exists branch_cache($name)]} {
+        return $branch_cache($name)
+    }
+    set branch_cache($name) none
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "clk_mod"} {
+            set branch_cache($name) free
+        }
+        if {[$bterm getName] eq "clk_ring"} {
+            set branch_cache($name) ring
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        foreach {branch gate} $clock_gates {
+            if {[$inst getName] eq $gate} {
+                set branch_cache($name) $branch
+            }
+        }
+        set input [$inst findITerm A]
+        if {[is_clock_buffer $inst] && $input ne "NULL" && [$input getNet] ne "NULL"} {
+            set branch_cache($name) [branch_of [$input getNet]]
+        }
+    }
+    return $branch_cache($name)
+}
+
+# Register clock pins of each branch
+proc branch_sinks {} {
+    global branch_cache
+    array unset branch_cache
+    set sinks {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getInst] getName] in [dict values $::clock_gates]} continue
+        dict lappend sinks [branch_of $net] $pin
+    }
+    return $sinks
+}
+
+# Mean late arrival of the rising edge in ps, which is the slow corner's
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set vertex [lindex [$pin vertices] 0]
+        set total [expr {$total + [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]}]
+    }
+    return [expr {$total / [llength $pins] * 1e12}]
+}
+
+# Delay buffers until the mean lands within half a buffer of the target
+proc add_delay {pins target insert} {
+    set arrival [mean_arrival $pins]
+    set step 0.0
+    set count 0
+    while {$target - $arrival > $step / 2} {
+        uplevel 1 $insert
+        set before $arrival
+        set arrival [mean_arrival $pins]
+        set step [expr {$arrival - $before}]
+        incr count
+        if {$step <= 0.0} {
+            error "a delay buffer moved the mean arrival by [format %.1f $step] ps"
+        }
+    }
+    return [list $count $arrival]
+}
+
+# SRAM CLOCK PINS
+
+# Each macro clock pin goes onto the nearest leaf net of its branch's tree
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name root_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set pin_box [$iterm getBBox]
+    set best ""
+    foreach leaf [leaf_nets [$block findNet $root_name]] {
+        set driver_box [[[$leaf getFirstOutput] getInst] getBBox]
+        set distance [expr {abs([$driver_box xCenter] - [$pin_box xCenter]) + abs([$driver_box yCenter] - [$pin_box yCenter])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# BRANCH BALANCE
+
+# The builder balances each gate's tree alone, so the divided branches arrive
+# well after the full-rate branch and the free root registers. Every branch is
+# brought to the latest branch's mean by a chain of delay buffers, on the gate
+# output or ahead of the free registers, since crossings between any two
+# branches are timed paths.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set delay_cell BUFx2_ASAP7_75t_L
+set sinks [branch_sinks]
+set target 0.0
+foreach branch {full half quarter control free} {
+    set target [expr {max($target, [mean_arrival [dict get $sinks $branch]])}]
+}
+puts [format "latest branch mean arrival %.1f ps" $target]
+
+foreach {branch gate} $::clock_gates {
+    set gate_box [[$block findInst $gate] getBBox]
+    set location [list [expr {[$gate_box xCenter] / 1000.0}] [expr {[$gate_box yCenter] / 1000.0}]]
+    lassign [add_delay [dict get $sinks $branch] $target {
+        insert_buffer -buffer_cell $delay_cell -location $location \
+            -net [[[$block findInst $gate] findITerm GCLK] getNet] getName] \
+            -buffer_name clock_delay_$branch -net_name clock_delay_${branch}_net
+    }] count arrival
+    puts [format "branch %-8s %5d sinks, %2d delay buffers, mean arrival %.1f ps" \
+        $branch [llength [dict get $sinks $branch]] $count $arrival]
+}
+
+# The free registers sit on leaf nets of the clk_mod tree, beside the gates'
+# clock pins and at the reset synchroniser, so each net gets its own chain
+set free_nets {}
+foreach pin [dict get $sinks free] {
+    dict lappend free_nets [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+dict for {net_name pins} $free_nets {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        set x [expr {$x + [$box xCenter] / 1000.0 / [llength $pins]}]
+        set y [expr {$y + [$box yCenter] / 1000.0 / [llength $pins]}]
+    }
+    lassign [add_delay $pins $target {
+        insert_buffer -buffer_cell $delay_cell -load_pins $pins -location [list $x $y] \
+            -buffer_name clock_delay_free -net_name clock_delay_free_net
+    }] count arrival
+    puts [format "free sinks on %s: %d registers, %d delay buffers, mean arrival %.1f ps" \
+        $net_name [llength $pins] $count $arrival]
+}
+
+# TIMING REPAIR
+
+# Port budgets count from the registers' mean clock arrival, which exists only
+# now that the tree is built
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

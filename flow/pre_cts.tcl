@@ -1,0 +1,22 @@
+# CLOCK WIRES
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on
+# M5 at 19, so its buffers would be sized and spaced for a slower wire.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+
+# The builder would give the macros a tree of their own, clocked well apart
+# from their registers. Their pins come off the gate nets here and go onto the
+# register tree of their branch in post_cts.tcl.
+set block [ord::get_db_block]
+set ::sram_clock_pins {}
+foreach gate {u_gate_full u_gate_half u_gate_quarter u_gate_control} {
+    set root [[[$block findInst u_clock_root/$gate/u_icg] findITerm GCLK] getNet]
+    foreach iterm [$root getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        lappend ::sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$root getName]]
+        $iterm disconnect
+    }
+}
+puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"

@@ -1,0 +1,255 @@
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+UTILIZATION = 0.54
+UTILIZATION_TOLERANCE = 0.02
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.02
+TOP_LAYER = "M7"
+LEGAL_ORIENTATIONS = {"R0", "R180", "MX", "MY"}
+WEST_FACING = {"R0", "MX"}
+MINIMUM_HALO_X = 2.0   # room for the M4 pin escape
+MINIMUM_HALO_Y = 1.0
+MAXIMUM_FANOUT = 32
+
+# Regions as fractions of the core width, west to east, with their density limits
+REGIONS = [
+    ("west", 0.00, 0.15, 0.70),
+    ("middle", 0.15, 0.50, 0.70),
+    ("east", 0.50, 1.00, 0.62),
+]
+
+SIDES = [
+    ("west", re.compile(r"^(clk_mod|rst_mod_n|mod_data)")),
+    ("east", re.compile(r"^bb_")),
+    ("north", re.compile(r"^(clk_ring|rst_ring_n|ring_)")),
+    ("south", re.compile(r"^scan_")),
+]
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        found = re.match(r"^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if found:
+            settings[found.group(1)] = found.group(2)
+    return settings
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    return db, block
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box(block, rect):
+    return tuple(microns(block, v) for v in (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+
+
+def overlap(a, b):
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return width * height if width > 0 and height > 0 else 0.0
+
+
+def cell_area(block):
+    total = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        total += microns(block, master.getWidth()) * microns(block, master.getHeight())
+    return total
+
+
+def check_outline(synth_block, block):
+    die = box(block, block.getDieArea())
+    core = box(block, block.getCoreArea())
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, aspect {aspect:.3f}")
+    if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
+        fail(f"die aspect {aspect:.3f}, target {ASPECT}")
+
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = cell_area(synth_block) / core_area
+    print(f"starting utilization {100 * utilization:.1f}% (synthesized cells and macros over the core)")
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        fail(f"starting utilization {100 * utilization:.1f}%, target {100 * UTILIZATION:.0f}%")
+    return core
+
+
+def check_settings(settings):
+    top = settings.get("MAX_ROUTING_LAYER")
+    if top != TOP_LAYER:
+        fail(f"MAX_ROUTING_LAYER is {top}, must be {TOP_LAYER}")
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", 0))
+    if halo_x < MINIMUM_HALO_X or halo_y < MINIMUM_HALO_Y:
+        fail(f"macro halo {halo_x} x {halo_y} um is below {MINIMUM_HALO_X} x {MINIMUM_HALO_Y}")
+    return halo_x, halo_y
+
+
+def check_layers(db, block):
+    tech = db.getTech()
+    top_level = tech.findLayer(TOP_LAYER).getRoutingLevel()
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for shape in pin.getBoxes():
+                layer = shape.getTechLayer()
+                if layer.getRoutingLevel() > top_level:
+                    fail(f"pin {bterm.getName()} on {layer.getName()}")
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                layer = shape.getTechLayer()
+                if layer is not None and layer.getRoutingLevel() > top_level:
+                    fail(f"supply {net.getName()} has a shape on {layer.getName()}")
+                    break
+
+
+def check_pins(block):
+    die = box(block, block.getDieArea())
+    edges = {"west": (0, die[0]), "east": (2, die[2]), "south": (1, die[1]), "north": (3, die[3])}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        side = next((side for side, pattern in SIDES if pattern.match(name)), None)
+        if side is None:
+            fail(f"port {name} belongs to no side")
+            continue
+        pins = bterm.getBPins()
+        if not pins:
+            fail(f"port {name} is not placed")
+            continue
+        index, edge = edges[side]
+        for pin in pins:
+            shape = box(block, pin.getBBox())
+            if abs(shape[index] - edge) > 0.001:
+                fail(f"port {name} is not on the {side} edge")
+
+
+def connected_centre(block, inst):
+    """Mean x of the logic on the macro's signal nets, each net counted once.
+
+    The clock and wide fanout nets say nothing about where the pins' own logic
+    sits, so they are left out.
+    """
+    centres = []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() != "SIGNAL" or iterm.getMTerm().getSigType() == "CLOCK":
+            continue
+        others = [other.getInst() for other in net.getITerms() if other.getInst().getId() != inst.getId()]
+        if not others or len(others) > MAXIMUM_FANOUT:
+            continue
+        xs = [microns(block, cell.getLocation()[0]) for cell in others if not cell.getMaster().isBlock()]
+        if xs:
+            centres.append(sum(xs) / len(xs))
+    return sum(centres) / len(centres) if centres else None
+
+
+def check_macros(block, core, halo_x, halo_y):
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    print(f"{len(macros)} macros")
+    keep_outs = []
+    for inst in macros:
+        name = inst.getName()
+        orientation = inst.getOrient()
+        shape = box(block, inst.getBBox())
+        if not inst.isPlaced():
+            fail(f"macro {name} is not placed")
+            continue
+        if orientation not in LEGAL_ORIENTATIONS:
+            fail(f"macro {name} is in {orientation}")
+            continue
+        if shape[0] < core[0] - 0.001 or shape[1] < core[1] - 0.001 or \
+                shape[2] > core[2] + 0.001 or shape[3] > core[3] + 0.001:
+            fail(f"macro {name} leaves the core")
+        centre = connected_centre(block, inst)
+        facing = "west" if orientation in WEST_FACING else "east"
+        middle = (shape[0] + shape[2]) / 2
+        logic = "none" if centre is None else f"{centre:.1f}"
+        print(f"macro {name} at x {shape[0]:.1f} in {orientation}, pins face {facing}, logic at x {logic}")
+        if centre is None:
+            fail(f"macro {name} has no connected logic")
+        elif (facing == "west") != (centre < middle):
+            fail(f"macro {name} faces {facing} but its logic lies to the other side")
+        keep_outs.append((name, (shape[0] - halo_x, shape[1] - halo_y, shape[2] + halo_x, shape[3] + halo_y)))
+
+    for index, (name, area) in enumerate(keep_outs):
+        for other, other_area in keep_outs[index + 1:]:
+            if overlap(box(block, block.findInst(name).getBBox()),
+                       box(block, block.findInst(other).getBBox())) > 0:
+                fail(f"macros {name} and {other} overlap")
+
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        shape = box(block, inst.getBBox())
+        for name, area in keep_outs:
+            if overlap(shape, area) > 0:
+                fail(f"cell {inst.getName()} lies in the keep-out of {name}")
+                break
+    return keep_outs
+
+
+def report_density(block, core, keep_outs):
+    width = core[2] - core[0]
+    for region, start, end, limit in REGIONS:
+        area = (core[0] + start * width, core[1], core[0] + end * width, core[3])
+        free = (area[2] - area[0]) * (area[3] - area[1])
+        for name, keep_out in keep_outs:
+            free -= overlap(area, keep_out)
+        used = 0.0
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock() or not inst.isPlaced():
+                continue
+            used += overlap(area, box(block, inst.getBBox()))
+        density = used / free
+        print(f"region {region:6s} {area[0]:7.1f} to {area[2]:7.1f} um: "
+              f"{used:8.0f} of {free:8.0f} um2 free, density {100 * density:.1f}%")
+        if density > limit:
+            fail(f"{region} region density {100 * density:.1f}% above {100 * limit:.0f}%")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--synth", required=True, help="synthesized database")
+    parser.add_argument("--placed", required=True, help="placed database")
+    parser.add_argument("--config", required=True, help="flow settings")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.config)
+    synth_db, synth_block = load(arguments.synth)
+    db, block = load(arguments.placed)
+
+    core = check_outline(synth_block, block)
+    halo_x, halo_y = check_settings(settings)
+    check_layers(db, block)
+    check_pins(block)
+    keep_outs = check_macros(block, core, halo_x, halo_y)
+    report_density(block, core, keep_outs)
+
+    if failures:
+        print(f"FLOORPLAN CHECK FAILED: {len(failures)} problems")
+        sys.stdout.flush()
+        os._exit(1)
+    print("FLOORPLAN CHECK PASSED")
+
+
+main()
