@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per flow or sign-off run that decided something, failed ones
+included. Timing is at SS 0.63 V 100 C with 5% OCV and 3% setup uncertainty.
+WNS is the worst setup slack over all clocks, TNS the total, hold the worst
+hold slack. Placed figures use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 12 10 10 10 10 10 14
+
+   * - run
+     - what
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - 01
+     - first synthesis, LVT RVT SLVT
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 15,935 (35.2% SLVT cells)
+   * - 02
+     - trial placement, LVT RVT
+     - detailed placement
+     - +251 (clk_div2)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 16,422
+   * - 03
+     - stock clock tree on the trial placement
+     - clock tree (trial copy)
+     - not repaired
+     -
+     -
+     -
+     -
+     -
+
+Records:
+
+* ``01_first_synthesis.rst``
+* ``02_trial_placement.rst``
+* ``03_stock_clock_tree.rst``
