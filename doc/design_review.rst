@@ -59,7 +59,7 @@ First review
      - A ready level crosses into clk_ring. Frames for this node are refused
        while it is low, a raised request is dropped, and the register file
        serves a request only after seeing it low.
-     - bench run ``reset_mod``
+     - bench runs ``reset_mod`` and ``reset_access``
    * - DR-6
      - Stale delay-bank words and a random NCO phase reached the first
        outputs after reset.
@@ -67,7 +67,7 @@ First review
      - NCO, estimator and control registers are reset, and bb_valid stays
        low for a flush of 16 frames after reset and wake.
      - bench runs ``reset_mod`` and ``park``, gate-level runs from random
-       starts (``signoff`` gatesim, not run yet)
+       starts (signoff's gatesim check, not run yet)
    * - DR-7
      - The east outputs were unconstrained in shift, and the reset inputs and
        ring crossings had no bound.
@@ -95,7 +95,7 @@ First review
      - serious
      - Regions sized from their own area, the MAC region about half the die
        width.
-     - floorplan check (density per region) after global placement in CI
+     - floorplan check (density per region) after placement in CI, run 02
    * - DR-11
      - The register-file branch and the free-running sinks were left out of
        the balancing, and one clock gate of difference uses most of the 80 ps
@@ -103,13 +103,14 @@ First review
      - serious
      - One gate on every branch from the root, all branches and the free
        sinks balanced together.
-     - skew script on the routed database (not written yet)
+     - ``scripts/clock_skew.sh`` on the clock-tree and routed databases
+       (run 03 shows the stock tree failing it)
    * - DR-12
      - The cell estimate summed to 57,600 and left out the SRAM hold buffers
        and scan repair.
      - minor
      - The first synthesis sets the planned size.
-     - first synthesis, recorded in ``runs/``
+     - run 01 (107,660 cells)
 
 Second review
 -------------
@@ -147,4 +148,5 @@ Second review
      - After reset, ready stays low until the register file has seen the
        synchronised request low, so the node always sees it and drops its
        request.
-     - bench run ``reset_mod`` (short pulse during a pending access)
+     - bench run ``reset_access`` (rst_mod_n pulses of 2.5 ns and 50 ns swept
+       from 60 ns before to 70 ns after a request)

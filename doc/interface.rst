@@ -39,7 +39,13 @@ scan_out          south  out        4      clk_mod, clk_ring     one bit per cha
 mod_data carries channel A's even and odd sample in bits [3:0] and [7:4] and
 channel B's in bits [11:8] and [15:12]. bb_i and bb_q change only at the
 bb_clk edge that raises bb_valid, and bb_valid is high for exactly one bb_clk
-cycle in every frame of 32 clk_mod cycles. There is no back-pressure. The
+cycle in every frame of 32 clk_mod cycles. There is no back-pressure.
+
+A frame is eight quarter-rate cycles, t = 0 to 7. bb_valid is high in cycle
+t = 6. When the path parks, the last quarter-rate edge that passes is the one
+that starts cycle t = 7, so bb_clk rises exactly once more after the rise
+that samples bb_valid high, and then stops high. A wake restarts the frame at
+t = 0. The
 arithmetic from mod_data to bb_i and bb_q is defined in the marina_ddc
 specification, section Datapath.
 
