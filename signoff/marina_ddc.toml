@@ -41,6 +41,28 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 
 # PORTS
 
+# The scan ports are static in functional mode and keep their chain clock's
+# budget there, clk_ring's for chain 3 and mod_data's for the others.
+[[timing.port]]
+name = "scan_in[3]"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[3]"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.310]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
