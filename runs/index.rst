@@ -47,8 +47,19 @@ hold slack. Placed figures use ideal clocks.
      -
      -
 
+   * - 04
+     - placement with stitched scan chains
+     - detailed placement
+     - +236
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 16,422
+
 Records:
 
 * ``01_first_synthesis.rst``
 * ``02_trial_placement.rst``
 * ``03_stock_clock_tree.rst``
+* ``04_placement_with_scan.rst``
