@@ -29,6 +29,10 @@ Clocks and stimulus
   chosen time.
 * Line n of ``mod_data.hex`` is presented at rising edge n and changes at the
   falling edge before it. After the last line the last word is held.
+* A run can go on with a second case. rst_mod_n then falls 100 ps after an
+  edge, line 0 of the new case goes out at the next edge (edge S), and the
+  release follows edge S + R, so the case sees the same timing as in a run of
+  its own.
 * rst_mod_n rises 100 ps after edge R (params line 1). rst_ring_n rises at
   25 ns.
 
@@ -63,8 +67,8 @@ each release of rst_mod_n, the bench checks in every run:
 * bb_i and bb_q change only in the cycle in which bb_valid rises
 * bb_clk is high for two cycles with a period of four while it runs, and
   rises exactly three cycles after each output changes
-* bb_valid rises on a quarter-rate edge and never in the last quarter-rate
-  cycle of its frame
+* bb_valid rises at the start of quarter-rate cycle t = 6 of its frame,
+  24 cycles after a frame boundary of the wake
 * bb_valid is low from 24 cycles after rst_mod_n falls until the monitor is
   armed again
 
@@ -115,7 +119,14 @@ their section in the interface specification.
      - PASS
    * - saturation
      - Bit-exact check of the saturation case, with +32767 and -32768 outputs.
-     - Output
+       The run then resets the clk_mod family and goes on with the rotator
+       case. It loads profile 9, compares four outputs with the identity
+       correction, and writes GAIN 0xFFFF, DELAY 32 and the offset 0x200000
+       while running. TAP0 to TAP3 must read 0xF000, 0x7FFF, 0x7FFF and
+       0xF000. After a park and a wake every output is compared with
+       ``expected_rotated.hex``, at least 64 of them. Both rotator sums pass
+       both 16-bit limits in every 64 frames of that stretch.
+     - Output, Rotator, Estimator
      - ``+test=saturation``
      - PASS
    * - reset_mod
@@ -144,8 +155,10 @@ their section in the interface specification.
        eight quarter-rate phases of the frame and the wake at another phase.
        bb_clk must stop and bb_valid stay low through the park and the flush,
        STATUS.running must read 0, and the constant output must follow from
-       the first sample.
-     - DR-6, DR-8
+       the first sample. At each park the last rise of bb_clk must come seven
+       cycles after the rise of bb_valid (the rise that samples bb_valid high
+       and exactly one more), and bb_clk must stay high until the wake.
+     - DR-6, DR-8, Ports
      - ``+test=park``
      - PASS
    * - profile
@@ -160,11 +173,18 @@ their section in the interface specification.
      - ``+test=profile``
      - PASS
    * - estimator_narrow
-     - Runs the estimator with the model's steps from the offset 0x200000
-       and reads the state after 16 iterations. d must lie within A +- B,
-       the offset within C +- D and the gain within two steps of
-       16384 / 0.95.
-     - DR-3
+     - Runs one triggered iteration with the model's steps from the offset
+       0x200000. ITERATIONS must read 1, and GAIN, DELAY, OFFSET, INCREMENT
+       and TAP0 to TAP3 must equal ``first_iteration.hex``. The interface
+       specification does not fix which merge sample a capture starts with,
+       so the model gives that result for every capture from 4,000 to 40,000
+       cycles after the release, and the iteration must lie in that range.
+       The update is therefore exact, but each of its signs is one that the
+       stimulus makes certain. It then enables
+       the estimator and reads the state after 16 iterations. d must lie
+       within A +- B, the offset within C +- D and the gain within two steps
+       of 16384 / 0.95.
+     - DR-3, Estimator
      - ``+test=estimator_narrow``
      - PASS
    * - estimator_wide
@@ -181,7 +201,9 @@ their section in the interface specification.
      - ``+test=ring_phase``
      - PASS
    * - registers
-     - Reset value of all 128 addresses, field masks of the read-write
+     - Reset value of all 128 addresses, the read slot of writes (the value
+       before the write, also for a STATUS bit that the write clears and for
+       CONTROL, GAIN and DELAY while running), field masks of the read-write
        registers, writes to read-only and unlisted addresses, STATUS
        write-one-to-clear, refusal of estimator writes and triggers while
        parked, COEF_ADDRESS stepping across both banks and wrapping, frames
@@ -208,9 +230,10 @@ Results
 -------
 
 The last result column comes from ``signoff run signoff/marina_ddc.toml
---only lock,design,bench`` on commit 4cbc9e5: 16 of 16 bench items passed, and
-the workload run gave ``bench_full_rate_cycles_per_sample`` = 32. One run takes
-0.04 s to 0.9 s, and all twelve take about 3 s together.
+--only design,bench`` with the rotator case, the exact first iteration, the
+park boundary and the read slot of writes in place: 16 of 16 bench items
+passed, and the workload run gave ``bench_full_rate_cycles_per_sample`` = 32.
+One run takes 0.04 s to 0.8 s, and all twelve take 2.3 s to 2.9 s together.
 
 The first runs of the bench found three faults, each fixed at its cause:
 
@@ -230,52 +253,96 @@ frame, DROPPED up to 15 ns after the request and DONE from 18 ns on. A frame
 taken by the first ring edge after a rst_mod_n release returned NOT_READY, and
 one after a rst_ring_n release returned 0x00.
 
+At all eight parks of the park run, bb_clk rose last seven cycles after
+bb_valid and then stayed high, as the interface specification states. The
+rotator case checked 132 rotated outputs (frames 489 to 620), and the exact
+first iteration read gain 16448, d = 1 and offset 0x200800 in both estimator
+runs.
+
 Before integration, workload, park, registers, reset_mod and profile also
 passed from three random starts of every register and memory, and all runs
 but reset_access passed from all ones. The gate-level runs of signoff's
 gatesim check have not been run yet.
 
-A flipped digit in line 431 of the workload's expected file made the workload
-run fail at frame 430, and one in line 190 of ``expected_after_reset.hex``
-made reset_mod fail at frame 189. Both passed again with the lines restored.
+Each check was seen to fail on a bad expected value:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - bad input
+     - result
+   * - flipped digit in line 431 of ``workload/expected.hex``
+     - workload fails at frame 430
+   * - flipped digit in line 190 of ``expected_after_reset.hex``
+     - reset_mod fails at frame 189
+   * - flipped digit in line 551 of ``rotator/expected_rotated.hex``
+     - saturation fails at frame 550
+   * - OFFSET_LOW 0x0801 in ``estimator_narrow/first_iteration.hex``
+     - estimator_narrow fails on register 0x1B
+   * - bench built to expect bb_valid in t = 5
+     - park and registers fail, bb_valid rose 24 cycles into its frame
+   * - bench built to expect the last bb_clk rise 11 cycles after bb_valid
+     - park fails at the first park, last rise after 7 cycles
+   * - bench built to expect 0x0001 from the first GAIN_STEP write
+     - registers fails, the write returned 0x0000
+
+Every run passed again with the values restored.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/marina_ddc.toml --only coverage,mutants`` on commit
-4cbc9e5 passed both checks. Seven mutants survived. Each needs a better
-test, and none is answered by a change of the design:
+4cbc9e5 passed both checks and left seven survivors. With the checks above,
+``signoff run signoff/marina_ddc.toml --only mutants`` on the same draw
+caught 30 of 30 mutants over all modules and 16 of 20 in control logic. The
+four that still survive change no port that we could find, and none is
+answered by a change of the design:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 35 65
 
    * - survivor
-     - what a test must do to catch it
+     - answer
    * - rotator, bit 16 of the rounded I sum inverted in the saturation
        test
-     - Drive the rotator into saturation (full-scale B at a 45 degree
-       offset). No case saturates the rotator yet.
+     - Caught by the saturation run. The rotator case is the first that
+       takes the rotator's sums past 16 bits. Identity taps keep channel B
+       within 7,680 on each rail, while a 45 degree offset needs about
+       23,170 on both, so the case sets GAIN to 0xFFFF and d to 32, whose
+       saturated taps have a DC gain of 3.5.
    * - frame counter, bit 0 of ``frame_cycle == 6`` inverted, which moves
        frame_last by one quarter-rate cycle
-     - Check where a park begins against the frame, or the apply cycle of
-       the estimator. The bench sees neither through the ports.
+     - Caught in every run, because bb_valid no longer rises in t = 6 of
+       the frame counted from the wake. The park check alone catches it as
+       well: bb_clk then rises last 11 cycles after bb_valid instead of 7.
    * - snapshot gather, local reset stuck low
-     - Compare the estimator state after one iteration exactly with the
-       model. The bench checks only a window after 16 iterations.
+     - Survives. Every run passes with it, the exact first iteration
+       included. In a probe of four single iterations on tones from 3 to
+       120 MHz, each state was the same with and without the mutant. We
+       found no stimulus that changes the words that the estimator reads,
+       so we take it as equivalent at the ports.
    * - root cluster, reset value of the half-rate enable inverted
-     - Observe the half-rate branch during the synchroniser's reset. Its
-       effect is undone by the 32 cycles of core reset that follow, so it may
-       change no output at all.
+     - Survives, equivalent at the ports. The half-rate branch then misses
+       its edges during the synchroniser's reset only. Its units still get
+       16 edges of core reset, more than their two reset flops need, and no
+       port shows a half-rate register in reset, because bb_valid is on the
+       quarter-rate branch.
    * - register file, read data loaded in every phase instead of DECODE
-     - Read a register whose value changes between the decode and the
-       acknowledge.
+     - Caught by the registers run. The read slot of a write must carry the
+       value from before the write, and with the mutant the first GAIN_STEP
+       write returned its own data (0xC3A5).
    * - register file, request fields taken in every idle cycle
-     - The fields are stable whenever a request is seen, so this may change
-       no output.
+     - Survives, equivalent at the ports. The node holds the fields from
+       byte 3 and raises the request at byte 4, so they are stable whenever
+       the register file sees the request, and both versions take the same
+       value in the cycle that starts the access.
    * - estimator, operand register enable stuck at 1
-     - A power-saving enable. The operand is not used outside the tagged
-       cycles, so this may change no output.
+     - Survives, equivalent at the ports. The operand is used only in the
+       tagged cycles, in which it loads the same value either way. The state
+       after each of the 16 iterations of both estimator runs was the same
+       with and without the mutant.
 
 Running the bench
 -----------------

@@ -102,6 +102,21 @@ def update(state, measures, steps):
     return State(gain, delay, offset, increment)
 
 
+# ONE ITERATION
+
+# One state for each capture start, given as a merge sample index. B is
+# corrected by the initial state throughout, as it is until the first apply.
+def first_iteration(words, steps, captures, initial=State(), alignment=ddc.RTL_ALIGNMENT):
+    a_i, a_q, b_i, b_q = ddc.front_end(np.asarray(words, dtype=np.int64), alignment)
+    a_i, a_q = ddc.match_a(a_i, a_q, alignment)
+    b_i, b_q = ddc.correct_b(b_i, b_q, correction(initial))
+    states = []
+    for capture in captures:
+        window = slice(capture, capture + CAPTURE_SAMPLES)
+        states.append(update(initial, measure(a_i[window], a_q[window], b_i[window], b_q[window]), steps))
+    return states
+
+
 # CLOSED LOOP
 
 def closed_loop(words, steps, iterations, start_frame=0, schedule=RTL_SCHEDULE,

@@ -36,6 +36,19 @@ ALTERNATE_PROFILE = 2
 SATURATION_PROFILE = 6
 NO_PARAMS = (0, 0, 0, 0)
 
+# Identity taps leave channel B below 7,680 on each rail, so the rotator can
+# only overflow with the gain at its top and the taps of d = 32, which sum to
+# 3.5 after their own saturation.
+ROTATOR_PROFILE = 9
+ROTATOR_RAILS = ((2.0e6, 0.0), (3.0e6, 0.4))   # B's mixed I and Q, Hz and radians
+ROTATOR_PEAK = 7.4
+ROTATOR_STATE = est.State(gain=65535, delay=32, offset=convergence.NOMINAL_OFFSET)
+ROTATOR_IDENTITY_OUTPUTS = 8
+ROTATOR_SWITCH_CYCLES = 4000   # state writes, tap reads, park and wake
+ROTATOR_WINDOW_FRAMES = 64     # every overflow kind within any such window
+
+FIRST_CAPTURE_CYCLES = (4000, 40000)   # after the release
+
 
 # FILES
 
@@ -154,7 +167,72 @@ def estimator_case(name, envelope):
 
     frames = expected(words, RELEASE, IDENTITY_PROFILE, est.correction(start))
     extra = (delay, delay_tolerance, offset, offset_tolerance)
-    return name, write_case(name, words, frames, IDENTITY_PROFILE, extra), IDENTITY_PROFILE, extra
+    sizes = write_case(name, words, frames, IDENTITY_PROFILE, extra)
+    first_iteration_file(name, words, steps, start)
+    return name, sizes, IDENTITY_PROFILE, extra
+
+
+# Mixed I and Q are given per clk_mod cycle and turned back into the even and
+# odd codes that the sign mixer makes them from.
+def baseband_words(a_i, a_q, b_i, b_q, release=RELEASE, alignment=ddc.RTL_ALIGNMENT):
+    cycle = np.arange(len(a_i))
+    m = (cycle - release - alignment.first_cycle + alignment.mixer_parity) & 1
+    sign = 1 - 2 * m
+    words = np.zeros(len(cycle), dtype=np.int64)
+    for shift, (i, q) in ((0, (a_i, a_q)), (8, (b_i, b_q))):
+        even = sign * np.asarray(i, dtype=np.int64)
+        odd = -sign * np.asarray(q, dtype=np.int64)
+        assert even.min() >= -8 and even.max() <= 7 and odd.min() >= -8 and odd.max() <= 7
+        words |= (even & 15) << shift
+        words |= (odd & 15) << (shift + 4)
+    return words
+
+
+def overflow_windows(words, state, first_frame):
+    _, _, b_i, b_q = ddc.front_end(np.asarray(words[RELEASE + ddc.RTL_ALIGNMENT.first_cycle:], dtype=np.int64))
+    taps = est.correction(state).taps
+    sums = ddc.rotator_sums(ddc.fd_fir(b_i, taps), ddc.fd_fir(b_q, taps), state.offset)
+    frames = len(b_i) // ddc.HALF_RATE_PER_FRAME
+    kinds = []
+    for rail in sums:
+        for overflow in (rail > 32767, rail < -32768):
+            per_frame = overflow[:frames * ddc.HALF_RATE_PER_FRAME].reshape(frames, -1).any(axis=1)
+            kinds.append(per_frame[first_frame:])
+    for kind in kinds:
+        windows = np.lib.stride_tricks.sliding_window_view(kind, ROTATOR_WINDOW_FRAMES)
+        assert windows.any(axis=1).all()
+
+
+def rotator_case():
+    checked_from = LOAD_CYCLES + FLUSH_CYCLES + ROTATOR_IDENTITY_OUTPUTS * ddc.CYCLES_PER_FRAME
+    cycles = RELEASE + checked_from + ROTATOR_SWITCH_CYCLES + FLUSH_CYCLES + OUTPUT_CYCLES + TAIL
+    time = np.arange(cycles) / (st.MODULATOR_RATE / 2)
+    silent = np.zeros(cycles, dtype=np.int64)
+    b_i, b_q = (np.round(ROTATOR_PEAK * np.sin(2 * np.pi * f * time + phase)).astype(np.int64)
+                for f, phase in ROTATOR_RAILS)
+    words = baseband_words(silent, silent, b_i, b_q)
+    overflow_windows(words, ROTATOR_STATE, checked_from // ddc.CYCLES_PER_FRAME)
+
+    identity = expected(words, RELEASE, ROTATOR_PROFILE)
+    rotated = expected(words, RELEASE, ROTATOR_PROFILE, est.correction(ROTATOR_STATE))
+    assert np.abs(identity[ddc.FLUSH_FRAMES:]).max() < 32767
+    extra = (ROTATOR_STATE.gain, ROTATOR_STATE.delay, ROTATOR_STATE.offset, 0)
+    sizes = write_case("rotator", words, identity, ROTATOR_PROFILE, extra, {"expected_rotated.hex": rotated})
+    return "rotator", sizes, ROTATOR_PROFILE, extra
+
+
+# Every capture start in the range gives the same update, so the bench needs
+# no more than the frame grid to place the capture.
+def first_iteration_file(name, words, steps, start):
+    samples = np.asarray(words[RELEASE + ddc.RTL_ALIGNMENT.first_cycle:], dtype=np.int64)
+    captures = range(FIRST_CAPTURE_CYCLES[0] // 2, FIRST_CAPTURE_CYCLES[1] // 2)
+    states = set(est.first_iteration(samples, steps, captures, start))
+    assert len(states) == 1
+    state = states.pop()
+    taps = est.taps(state.gain, state.delay)
+    values = (state.gain, state.delay & 0x7F, state.offset & 0xFFFF, state.offset >> 16,
+              state.increment & 0xFFFF, state.increment >> 16, *taps)
+    write_hex(CASES / name / "first_iteration.hex", values, 4)
 
 
 # README
@@ -187,6 +265,10 @@ generator uses fixed seeds, so a rerun gives the same files.
      - frames after the second release, counted from that release
    * - profile/expected_alt.hex
      - frames for the alternate profile
+   * - rotator/expected_rotated.hex
+     - frames with the correction of A, B and C in params.hex
+   * - estimator_*/first_iteration.hex
+     - ten registers after one triggered iteration, one 4-digit word each
 
 rst_mod_n is released after edge {release} in every case. Frame f of
 expected.hex is the f-th frame after the release, counted on the free-running
@@ -231,6 +313,8 @@ STIMULUS_TEXT = {
     "profile": "as workload, with {load} cycles allowed for loading all profiles",
     "estimator_narrow": "tone at +3.1 MHz, amplitude 1.9, channel B gain 0.95",
     "estimator_wide": "noise from +1 to +60 MHz, rms 1.6, channel B gain 0.95",
+    "rotator": "codes written directly, channel B's mixed I at {rotator_i} MHz and Q at {rotator_q} MHz, "
+               "peak 7, channel A silent",
 }
 
 README_TAIL = """
@@ -254,7 +338,19 @@ Case notes
   several iteration schedules. It is widened to at least one rotator table
   step of offset and two of d, plus one step. expected.hex holds the outputs
   with taps 0, 16384, 0, 0 and the written offset, so it applies only until the
-  first update.
+  first update. first_iteration.hex holds GAIN, DELAY, OFFSET_LOW,
+  OFFSET_HIGH, INCREMENT_LOW, INCREMENT_HIGH and TAP0 to TAP3, in that order,
+  after one iteration triggered from that state. The model gives the same
+  update for every capture that starts from {first_low} to {first_high} cycles after the
+  release, so the bench needs only the frame grid.
+* rotator. Channel A is silent and channel B is near full scale on both
+  rails. expected.hex holds the outputs with the identity correction.
+  expected_rotated.hex holds them with gain A, delay B and offset C (45
+  degrees), whose taps are {rotator_taps}. Then BI C + BQ S and
+  BQ C - BI S pass both 16-bit limits in every {window} frames from the end of the
+  load on. The bench writes the state while running and parks and wakes
+  before it checks the rotated outputs, because frames that mix two
+  corrections match neither file.
 
 .. list-table:: Estimator steps
    :header-rows: 1
@@ -307,7 +403,9 @@ def readme(rows, steps):
     text = README_HEAD.format(release=RELEASE, tail=TAIL, load=LOAD_CYCLES,
                               valid_edge=ddc.RTL_ALIGNMENT.valid_edge)
     for name, (cycles, frames), profile, extra in rows:
-        stimulus = STIMULUS_TEXT[name].format(load=PROFILE_LOAD_CYCLES)
+        stimulus = STIMULUS_TEXT[name].format(load=PROFILE_LOAD_CYCLES,
+                                              rotator_i=f"{ROTATOR_RAILS[0][0] / 1e6:g}",
+                                              rotator_q=f"{ROTATOR_RAILS[1][0] / 1e6:g}")
         values = ", ".join(str(v) for v in extra)
         text += f"   * - {name}\n     - {stimulus}\n     - {profile}\n     - {cycles}\n     - {frames}\n     - {values}\n"
     profile_rows = "".join(f"   * - {n}\n     - {t}\n" for n, t in enumerate(PROFILE_TEXT))
@@ -317,7 +415,10 @@ def readme(rows, steps):
                                iteration_frames=iteration_frames,
                                starts=" to ".join(str(c) for c in (min(ESTIMATOR_STARTS), max(ESTIMATOR_STARTS))),
                                gain=steps.gain, delay=steps.delay, phase=steps.phase,
-                               frequency=steps.frequency, profile_rows=profile_rows)
+                               frequency=steps.frequency, profile_rows=profile_rows,
+                               first_low=FIRST_CAPTURE_CYCLES[0], first_high=FIRST_CAPTURE_CYCLES[1],
+                               window=ROTATOR_WINDOW_FRAMES,
+                               rotator_taps=", ".join(str(t) for t in est.correction(ROTATOR_STATE).taps))
     return text
 
 
@@ -340,6 +441,7 @@ def main():
         profile_case(),
         estimator_case("estimator_narrow", convergence.NARROW),
         estimator_case("estimator_wide", convergence.WIDE),
+        rotator_case(),
     ]
 
     (CASES / "README.rst").write_text(readme(rows, convergence.TEST_STEPS))

@@ -149,11 +149,16 @@ def nco_phase(count, increment, start=0):
     return (start + increment * np.arange(count, dtype=np.int64)) & 0xFFFFFF
 
 
-def rotate(i, q, theta):
+def rotator_sums(i, q, theta):
     p = (np.asarray(theta, dtype=np.int64) & 0xFFFFFF) >> 14
     c = COSINE[p]
     s = SINE[p]
-    return sat16(round_shift(i * c + q * s, 15)), sat16(round_shift(q * c - i * s, 15))
+    return round_shift(i * c + q * s, 15), round_shift(q * c - i * s, 15)
+
+
+def rotate(i, q, theta):
+    sum_i, sum_q = rotator_sums(i, q, theta)
+    return sat16(sum_i), sat16(sum_q)
 
 
 def correct_b(b_i, b_q, correction, phi_start=0):
