@@ -45,9 +45,15 @@ set_timing_derate -cell_delay -late  1.10 $sram_cells
 
 # MODE
 
-# Functional mode: the gates' test enables and the scan flops' enables are low
+# Functional mode: the gates' test enables and the scan flops' enables are low.
+# The flow sets FLOW_SCAN_EN_FREE and leaves scan_en free, because a constant
+# net gets no buffers from repair and the scan paths no hold repair. Sign-off
+# always holds it.
+set scan_en_free [info exists ::env(FLOW_SCAN_EN_FREE)]
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+if {!$scan_en_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # PORT ELECTRICAL
 
@@ -73,6 +79,10 @@ set_input_delay  {*}$outside -max 310 $scan_mod_inputs
 set_input_delay  {*}$outside -min 0   $scan_mod_inputs
 set_output_delay {*}$outside -max 310 $scan_mod_outputs
 set_output_delay {*}$outside -min 0   $scan_mod_outputs
+if {$scan_en_free} {
+    set_input_delay {*}$outside -max 310 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0   [get_ports scan_en]
+}
 
 set outside [at_mean_arrival clk_ring]
 set_input_delay  {*}$outside -max 4000 [get_ports {scan_in[3]}]

@@ -10,6 +10,7 @@ MACROS  := fakeregfile_32x46 fakeram7_128x64 fakeram_256x64
 
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/*.sv))
 export SDC_FILE      = $(PROJECT)/constraints/func.sdc
+export FLOW_SCAN_EN_FREE = 1
 
 export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
