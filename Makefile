@@ -12,12 +12,12 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/flow/config_backend.mk \
 	WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place check-floorplan place-image
+.PHONY: synth floorplan place cts route final check-floorplan place-image
 
 synth:
 	$(ORFS) synth
@@ -27,6 +27,15 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
 
 check-floorplan: place
 	$(OPENROAD) -no_splash -python scripts/check_floorplan.py \

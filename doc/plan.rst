@@ -10,9 +10,9 @@ merges the pair and decimates by 32 to one complex 16-bit sample every 32
 clk_mod cycles (35.15625 MS/s at 1.125 GHz).
 
 It is one flat block in ASAP7 with 12 SRAM macros. The ports, the ring frame
-format and the register map are in the interface specification
-(``doc/interface.rst``). The Python model in ``model/`` implements every rule in
-this document bit for bit and is the reference for the testbench.
+format and the register map are in the interface specification. The
+project's Python model implements every rule in this document bit for bit and
+is the reference for the testbench.
 
 Rates and clocks
 ----------------
