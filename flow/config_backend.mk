@@ -6,10 +6,21 @@ export PRE_CTS_TCL  = $(FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW)/post_cts.tcl
 export FUNC_SDC     = $(PROJECT)/constraints/func.sdc
 
-# The tree builder would balance the gates' trees against each other through
-# their insertion delays. post_cts.tcl balances every branch, the free root
-# registers included, after the tree. Timing repair waits for it there.
+# Trees are built below the four gates and for the ring only. The clk_mod
+# net from the port to the root cluster gets a single buffer in post_cts.tcl,
+# where every branch and the free root registers are then balanced together.
+# Timing repair waits for that.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+	-clk_nets {clk_full clk_half clk_quarter clk_control clk_ring} \
 	-no_insertion_delay -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# ROUTING
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/pre_global_route.tcl
+
+# The kit's technology LEF has no antenna rules, and each repair round only
+# costs a pass over every net
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -80,6 +80,7 @@ proc branch_sinks {} {
 
 # Mean late arrival of the rising edge in ps, which is the slow corner's
 proc mean_arrival {pins} {
+    sta::worst_slack_cmd max
     set total 0.0
     foreach pin $pins {
         set vertex [lindex [$pin vertices] 0]
@@ -88,10 +89,11 @@ proc mean_arrival {pins} {
     return [expr {$total / [llength $pins] * 1e12}]
 }
 
-# Delay buffers until the mean lands within half a buffer of the target
+# Delay buffers until the mean lands within half a buffer (about 20 ps at SS)
+# of the target
 proc add_delay {pins target insert} {
     set arrival [mean_arrival $pins]
-    set step 0.0
+    set step 20.0
     set count 0
     while {$target - $arrival > $step / 2} {
         uplevel 1 $insert
@@ -112,11 +114,11 @@ proc add_delay {pins target insert} {
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name root_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set pin_box [$iterm getBBox]
+    lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     foreach leaf [leaf_nets [$block findNet $root_name]] {
-        set driver_box [[[$leaf getFirstOutput] getInst] getBBox]
-        set distance [expr {abs([$driver_box xCenter] - [$pin_box xCenter]) + abs([$driver_box yCenter] - [$pin_box yCenter])}]
+        lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $leaf
             set best_distance $distance
@@ -126,16 +128,25 @@ foreach entry $::sram_clock_pins {
     puts [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
-# BRANCH BALANCE
+# ROOT BUFFER
 
-# The builder balances each gate's tree alone, so the divided branches arrive
-# well after the full-rate branch and the free root registers. Every branch is
-# brought to the latest branch's mean by a chain of delay buffers, on the gate
-# output or ahead of the free registers, since crossings between any two
-# branches are timed paths.
+# A buffer at the port drives the wire to the root cluster, in place of the
+# port's own weak driver
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+set port [[$block findBTerm clk_mod] getBBox]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net clk_mod \
+    -location [list [expr {[$port xMin] / 1000.0}] [expr {[$port yMin] / 1000.0}]] \
+    -buffer_name clock_root -net_name clock_root_net
+
+# BRANCH BALANCE
+
+# Each gate's tree is balanced alone, so the divided branches would arrive
+# after the full-rate branch and well after the free root registers. Every
+# branch is brought to the latest branch's mean by a chain of delay buffers,
+# on the gate output or ahead of the free registers, since crossings between
+# any two branches are timed paths.
 set delay_cell BUFx2_ASAP7_75t_L
 set sinks [branch_sinks]
 set target 0.0
@@ -145,37 +156,38 @@ foreach branch {full half quarter control free} {
 puts [format "latest branch mean arrival %.1f ps" $target]
 
 foreach {branch gate} $::clock_gates {
-    set gate_box [[$block findInst $gate] getBBox]
-    set location [list [expr {[$gate_box xCenter] / 1000.0}] [expr {[$gate_box yCenter] / 1000.0}]]
+    lassign [[$block findInst $gate] getLocation] x y
+    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     lassign [add_delay [dict get $sinks $branch] $target {
-        insert_buffer -buffer_cell $delay_cell -location $location \
-            -net [[[$block findInst $gate] findITerm GCLK] getNet] getName] \
+        set root [[[$block findInst $gate] findITerm GCLK] getNet]
+        insert_buffer -buffer_cell $delay_cell -location $location -net [$root getName] \
             -buffer_name clock_delay_$branch -net_name clock_delay_${branch}_net
     }] count arrival
     puts [format "branch %-8s %5d sinks, %2d delay buffers, mean arrival %.1f ps" \
         $branch [llength [dict get $sinks $branch]] $count $arrival]
 }
 
-# The free registers sit on leaf nets of the clk_mod tree, beside the gates'
-# clock pins and at the reset synchroniser, so each net gets its own chain
-set free_nets {}
+# The reset synchroniser's registers sit at the west pins, within the bound on
+# rst_mod_n, and the rest of the free registers beside the gates. Each group
+# gets its own chain.
+set free_groups {}
 foreach pin [dict get $sinks free] {
-    dict lappend free_nets [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    dict lappend free_groups [string match u_clock_root/u_reset_sync/* [get_full_name $pin]] $pin
 }
-dict for {net_name pins} $free_nets {
+dict for {group pins} $free_groups {
     set x 0.0
     set y 0.0
     foreach pin $pins {
-        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-        set x [expr {$x + [$box xCenter] / 1000.0 / [llength $pins]}]
-        set y [expr {$y + [$box yCenter] / 1000.0 / [llength $pins]}]
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+        set x [expr {$x + $pin_x / 1000.0 / [llength $pins]}]
+        set y [expr {$y + $pin_y / 1000.0 / [llength $pins]}]
     }
     lassign [add_delay $pins $target {
         insert_buffer -buffer_cell $delay_cell -load_pins $pins -location [list $x $y] \
             -buffer_name clock_delay_free -net_name clock_delay_free_net
     }] count arrival
-    puts [format "free sinks on %s: %d registers, %d delay buffers, mean arrival %.1f ps" \
-        $net_name [llength $pins] $count $arrival]
+    puts [format "free group at (%.1f, %.1f) um: %d registers, %d delay buffers, mean arrival %.1f ps" \
+        $x $y [llength $pins] $count $arrival]
 }
 
 # TIMING REPAIR

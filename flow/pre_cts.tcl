@@ -4,12 +4,23 @@
 # M5 at 19, so its buffers would be sized and spaced for a slower wire.
 set_wire_rc -clock -layer M5
 
+# ROOT CLUSTER
+
+# The tree builder moves each gate to the middle of its branch. The four gates
+# stay together beside the free root registers, so that every branch sees the
+# same cells from the port to its gate. Each gate then drives a long wire to
+# the root of its tree, which an ICGx4 does about 20 ps faster than the ICGx2.
+set block [ord::get_db_block]
+foreach gate {u_gate_full u_gate_half u_gate_quarter u_gate_control} {
+    replace_cell u_clock_root/$gate/u_icg ICGx4_ASAP7_75t_R
+    [$block findInst u_clock_root/$gate/u_icg] setPlacementStatus LOCKED
+}
+
 # SRAM CLOCK PINS
 
 # The builder would give the macros a tree of their own, clocked well apart
 # from their registers. Their pins come off the gate nets here and go onto the
 # register tree of their branch in post_cts.tcl.
-set block [ord::get_db_block]
 set ::sram_clock_pins {}
 foreach gate {u_gate_full u_gate_half u_gate_quarter u_gate_control} {
     set root [[[$block findInst u_clock_root/$gate/u_icg] findITerm GCLK] getNet]

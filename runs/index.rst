@@ -57,9 +57,20 @@ hold slack. Placed figures use ideal clocks.
      - not routed
      - 16,422
 
+   * - 05
+     - balanced clock tree on run 04's placement
+     - clock tree and repair
+     - +149 (clk_div4)
+     - 0
+     - +18.5 SS, +12.5 FF
+     - not routed
+     - not routed
+     - +1.8% (4,106 hold buffers)
+
 Records:
 
 * ``01_first_synthesis.rst``
 * ``02_trial_placement.rst``
 * ``03_stock_clock_tree.rst``
 * ``04_placement_with_scan.rst``
+* ``05_balanced_clock_tree.rst``
