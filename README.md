@@ -17,29 +17,34 @@ of the MAC array, snapshot banks on the south edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, the bit-exact model, the testbench
-and the flow through placement have landed; clock tree, routing, GDS and the
-full sign-off run have not been run to the end yet. RTL freeze has not been
-declared.
+The design is **not signed off**. The RTL, the bit-exact model, the testbench,
+the constraints and the flow through placement and clock tree have landed.
+Routing, GDS and the whole sign-off run in both modes have not been run to the
+end yet, so the layout checks, extracted timing, IR drop and signoff's power
+figures are still open. RTL freeze has not been declared.
 
 | target (from the specification) | measured | run, commit |
 | --- | --- | --- |
-| one output every 32 clk_mod cycles | 32.0 cycles per sample | signoff bench, workload run, 4cbc9e5 |
-| bench, coverage, mutants | 16 of 16 bench items, coverage and mutants pass (7 survivors listed in doc/verification.rst) | signoff --only, 4cbc9e5 |
-| setup at SS with OCV (placed, ideal clocks) | worst +251 ps (clk_div2), no failing path | run 02, RTL of 4cbc9e5 |
-| hold at SS and FF | not measured yet | |
-| skew 80 ps in and between domains | not met by the stock tree (328 to 438 ps at crossings); own tree in progress | run 03 |
-| insertion 350 ps (clk_mod), 420 ps (divided) | 331 / 766 ps with the stock tree | run 03 |
+| one output every 32 clk_mod cycles | 32.0 cycles per sample | signoff bench, workload run, bb93341 |
+| bench, coverage, mutants | 16 of 16 bench items; coverage passes; mutants 30 of 30 and 16 of 20 in control logic | signoff --only, bb93341 |
+| setup at SS with OCV | placed +236 ps (ideal clocks); after the clock tree +149 ps (estimated parasitics) | runs 04, 05; 4592a93, 92b7609 |
+| hold at SS and FF | +18.5 ps SS, +12.5 ps FF after the clock tree (estimated parasitics) | run 05, 92b7609 |
+| skew 80 ps in and between domains | 78 ps worst within a branch, 77 ps worst crossing at SS (62 ps at FF) | run 05, 92b7609 |
+| insertion 350 ps (clk_mod), 420 ps (divided) | 417 / 450 ps at SS, missed; 266 / 309 ps at FF | run 05, 92b7609 |
 | SLVT at most 35% of cells | 0% | run 02 |
-| utilization 54% at start | 54.7% | run 02 |
+| utilization 54% at start | 54.7% | runs 02, 04 |
 | idle standard-cell power at most 15% of full load | 3.8% (stock tree, gate-level activity at TT, an estimate before routing) | run 03 |
+| scan shift through every chain | 4 chains, 6,487 flops, pass | run 04 |
+| no control output unknown after reset (four-state) | pass | make four-state, bb93341 |
 | static IR drop 2.5% per rail | not measured yet | |
 | DRC, LVS, antennas | not run yet | |
 
-Figures resting on the SRAMs' typical-only timing views are estimates.
-The locked limits plan 100,000 cells, while the requirements estimate about
-50,000; the netlist has 107,660 (run 01). Sign-off timing is flat, since
-marina_ddc is one level.
+Figures resting on the SRAMs' typical-only timing views are estimates. The
+clock-tree figures of run 05 come from a trial work area on run 04's
+placement, with parasitics estimated from placement. The locked limits plan
+100,000 cells while the requirements estimate about 50,000. The netlist has
+107,660 (run 01), within the 1.5 times size bar. Sign-off timing is flat,
+since marina_ddc is one level.
 
 ## Building and testing
 
@@ -53,12 +58,13 @@ Verilog, and Python 3 with numpy.
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's own test, the four-state reset simulation, the flow through placement, the floorplan check and `signoff run --early` on the placed database; prints `N passed, N failed` |
 | `make vectors` | regenerates tests/cases from the model |
 | `make place` | synthesis, floorplan and placement into build/flow |
+| `make cts`, `make route`, `make final` | clock tree, routing, and finishing with the GDS |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make four-state`, `make scan-shift` | the project's own simulations |
 
-CI runs `.ci/run`, which installs what is missing and calls `make ci`. It takes
-about 45 minutes, most of it synthesis and placement, which is over the 20
-minutes aimed at.
+CI runs `.ci/run`, which installs what is missing and calls `make ci`. A dry
+run from a clean clone took about 36 minutes, most of it synthesis and
+placement, which is over the 20 minutes aimed at.
 
 ## Documents
 
