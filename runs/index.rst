@@ -67,6 +67,16 @@ hold slack. Placed figures use ideal clocks.
      - not routed
      - +1.8% (4,106 hold buffers)
 
+   * - 06
+     - main flow from synthesis, clock tree
+     - global routing (not finished)
+     - not read
+     -
+     -
+     -
+     -
+     -
+
 Records:
 
 * ``01_first_synthesis.rst``
@@ -74,3 +84,4 @@ Records:
 * ``03_stock_clock_tree.rst``
 * ``04_placement_with_scan.rst``
 * ``05_balanced_clock_tree.rst``
+* ``06_clock_tree_main_flow.rst``

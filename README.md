@@ -29,7 +29,7 @@ figures are still open. RTL freeze has not been declared.
 | bench, coverage, mutants | 16 of 16 bench items; coverage passes; mutants 30 of 30 and 16 of 20 in control logic | signoff --only, bb93341 |
 | setup at SS with OCV | placed +236 ps (ideal clocks); after the clock tree +149 ps (estimated parasitics) | runs 04, 05; 4592a93, 92b7609 |
 | hold at SS and FF | +18.5 ps SS, +12.5 ps FF after the clock tree (estimated parasitics) | run 05, 92b7609 |
-| skew 80 ps in and between domains | 78 ps worst within a branch, 77 ps worst crossing at SS (62 ps at FF) | run 05, 92b7609 |
+| skew 80 ps in and between domains | run 05: 78 ps worst within a branch, 77 ps worst crossing at SS; run 06: crossings within 61 ps, but 89 ps within the quarter-rate branch at SS, missed | runs 05, 06 |
 | insertion 350 ps (clk_mod), 420 ps (divided) | 417 / 450 ps at SS, missed; 266 / 309 ps at FF | run 05, 92b7609 |
 | SLVT at most 35% of cells | 0% | run 02 |
 | utilization 54% at start | 54.7% | runs 02, 04 |
