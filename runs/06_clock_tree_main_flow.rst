@@ -3,9 +3,9 @@
 
 ``make route`` ran in ``build/flow`` from synthesis on, with the back-end
 settings and hooks as they stood in the working tree between commits 7d75234
-and 92b7609, and with scan_en left free in the flow's SDC. It reached global
-routing before the session ended, so only the clock-tree database was
-measured. ``scripts/clock_skew.sh`` on ``4_cts.odb``, parasitics estimated
+and 92b7609, and with scan_en left free in the flow's SDC. It passed global
+routing and was stopped in detailed routing to free the machine, so only the
+clock-tree database was measured. ``scripts/clock_skew.sh`` on ``4_cts.odb``, parasitics estimated
 from placement::
 
     FIGURE clock_skew_quarter_slow_ps 88.5

@@ -69,7 +69,7 @@ hold slack. Placed figures use ideal clocks.
 
    * - 06
      - main flow from synthesis, clock tree
-     - global routing (not finished)
+     - detailed routing (stopped)
      - not read
      -
      -
