@@ -77,6 +77,16 @@ hold slack. Placed figures use ideal clocks.
      -
      -
 
+   * - 07
+     - routing trial on run 05's tree (scan_in ports unconnected, scan_en repaired by hand)
+     - routed, filled GDS (DRC deck not finished)
+     - +143 (clk_div4)
+     - 0
+     - +12.3 SS, +9.3 FF
+     - 0
+     - 0 router violations
+     - 57.6% utilization
+
 Records:
 
 * ``01_first_synthesis.rst``
@@ -85,3 +95,4 @@ Records:
 * ``04_placement_with_scan.rst``
 * ``05_balanced_clock_tree.rst``
 * ``06_clock_tree_main_flow.rst``
+* ``07_route_to_gds.rst``
