@@ -14,35 +14,40 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config_backend.mk \
 	WORK_HOME=$(WORK_HOME) \
-	NUM_CORES=4 \
 	DONT_USE_CELLS="$(DONT_USE)"
+
+# Thread counts are pinned, since the tools repeat a result exactly only at a
+# fixed count: four up to placement (as in CI), eight from the clock tree on,
+# where detailed routing takes most of the time
+ORFS4 = $(ORFS) NUM_CORES=4
+ORFS8 = $(ORFS) NUM_CORES=8
 
 .PHONY: synth floorplan place cts route final check-floorplan place-image
 
 synth:
-	$(ORFS) synth
+	$(ORFS4) synth
 
 floorplan:
-	$(ORFS) floorplan
+	$(ORFS4) floorplan
 
 place:
-	$(ORFS) place
+	$(ORFS4) place
 
-cts:
-	$(ORFS) cts
+cts: place
+	$(ORFS8) cts
 
-route:
-	$(ORFS) route
+route: cts
+	$(ORFS8) route
 
-final:
-	$(ORFS) finish
+final: route
+	$(ORFS8) finish
 
 check-floorplan: place
 	$(OPENROAD) -no_splash -python scripts/check_floorplan.py \
 		--synth $(RESULTS)/1_synth.odb --placed $(RESULTS)/3_place.odb --config flow/config.mk
 
 place-image: place
-	$(ORFS) 3_place.odb.def
+	$(ORFS4) 3_place.odb.def
 	$(PYTHON_EXE) flow/layout_image.py --def $(RESULTS)/3_place.odb.def \
 		--lef $(KIT)/lef/asap7_tech_1x_201209.lef \
 		      $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

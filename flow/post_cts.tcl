@@ -1,3 +1,5 @@
+# CLOCK BRANCHES
+
 set block [ord::get_db_block]
 set ::clock_gates {
     full    u_clock_root/u_gate_full/u_icg
@@ -80,6 +82,7 @@ proc branch_sinks {} {
 
 # Mean late arrival of the rising edge in ps, which is the slow corner's
 proc mean_arrival {pins} {
+    # Arrivals are only brought up to date by a timing query
     sta::worst_slack_cmd max
     set total 0.0
     foreach pin $pins {
@@ -110,7 +113,10 @@ proc add_delay {pins target insert} {
 
 # SRAM CLOCK PINS
 
-# Each macro clock pin goes onto the nearest leaf net of its branch's tree
+# Each macro clock pin gets a buffer of its own, fed from the net above the
+# nearest leaf of its branch's tree. A delay bank's clock pins load 25 fF
+# each, and two of them on one leaf came 40 ps after the registers.
+set sram_buffers {}
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name root_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -124,17 +130,29 @@ foreach entry $::sram_clock_pins {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] [expr {$best_distance / 1000.0}]]
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    $iterm connect $parent
+    lappend sram_buffers [list $parent $iterm [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+foreach entry $sram_buffers {
+    lassign $entry parent iterm x y
+    set load [lmap pin [get_pins -of_objects [get_nets [$parent getName]]] {
+        if {[sta::sta_to_db_pin $pin] ne $iterm} continue
+        set pin
+    }]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $load -location [list $x $y] \
+        -buffer_name sram_clock -net_name sram_clock_net
+    puts "[$iterm getName] on a buffer fed from [$parent getName]"
 }
 
 # ROOT BUFFER
 
 # A buffer at the port drives the wire to the root cluster, in place of the
 # port's own weak driver
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 set port [[$block findBTerm clk_mod] getBBox]
 insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net clk_mod \
     -location [list [expr {[$port xMin] / 1000.0}] [expr {[$port yMin] / 1000.0}]] \

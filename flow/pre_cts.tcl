@@ -8,8 +8,8 @@ set_wire_rc -clock -layer M5
 
 # The tree builder moves each gate to the middle of its branch. The four gates
 # stay together beside the free root registers, so that every branch sees the
-# same cells from the port to its gate. Each gate then drives a long wire to
-# the root of its tree, which an ICGx4 does about 20 ps faster than the ICGx2.
+# same cells from the port to its gate. Each gate then drives up to 45 um of
+# wire to the root of its tree, so it is sized up from ICGx2 to ICGx4.
 set block [ord::get_db_block]
 foreach gate {u_gate_full u_gate_half u_gate_quarter u_gate_control} {
     replace_cell u_clock_root/$gate/u_icg ICGx4_ASAP7_75t_R
