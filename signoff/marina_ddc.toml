@@ -2,10 +2,14 @@ include = "signoff/marina_ddc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's results folder; -D results=... judges another work area
+[vars]
+results = "build/flow/results/asap7/marina_ddc/base"
+
 [files]
-synth = "build/flow/results/asap7/marina_ddc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/marina_ddc/base/6_final.odb"
-gds = "build/flow/results/asap7/marina_ddc/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # MODES
 
@@ -73,3 +77,36 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_mod_n"]
+to = ["u_clock_root.u_reset_sync.stage_1", "u_clock_root.u_reset_sync.sync_rst_n"]
+modes = ["func"]
+reason = "rst_mod_n is asynchronous; it clears the root cluster's two-flop synchroniser, whose output resets the clk_mod family"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.stage_1", "u_ring_reset_sync.sync_rst_n"]
+modes = ["func"]
+reason = "rst_ring_n is asynchronous; it clears the ring's two-flop synchroniser, whose output resets the clk_ring domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_register_file.acknowledge", "u_register_file.ready"]
+reason = "the register access handshake: request into clk_mod, acknowledge and ready into clk_ring, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+to = ["u_register_file.access_write", "u_register_file.access_address", "u_register_file.access_data"]
+reason = "held in clk_ring while request is high, and taken in clk_mod only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.read_data"]
+to = ["u_ring_node.read_hold"]
+reason = "held in clk_mod while acknowledge is high, and taken in clk_ring only on the synchronised acknowledge"
