@@ -214,6 +214,12 @@ dict for {group pins} $free_groups {
 # now that the tree is built
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
+
+# scan_en is static in functional mode, and its setup is timed in shift mode
+# at 10 ns. Against clk_mod it also reaches the ring chain's flops, whose
+# nearest edge comes 111 ps later, and repair spent its whole effort there.
+# Its hold stays timed.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 repair_timing_helper
