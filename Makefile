@@ -2,7 +2,7 @@ FLOW_HOME  ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 OPENROAD   ?= openroad
 
-WORK_HOME := $(CURDIR)/build/flow
+WORK_HOME ?= $(CURDIR)/build/flow
 RESULTS   := $(WORK_HOME)/results/asap7/marina_ddc/base
 KIT       := $(FLOW_HOME)/platforms/asap7
 
@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 ORFS4 = $(ORFS) NUM_CORES=4
 ORFS8 = $(ORFS) NUM_CORES=8
 
-.PHONY: synth floorplan place cts route final check-floorplan place-image
+.PHONY: synth floorplan place cts route final check-floorplan place-image signoff measure
 
 synth:
 	$(ORFS4) synth
@@ -83,6 +83,22 @@ function:
 
 early: place
 	signoff run signoff/marina_ddc.toml --early $(RESULTS)/3_place.odb
+
+# SIGN-OFF OF THE FINISHED LAYOUT
+
+# The whole sign-off run, then the project's checks of what it does not
+# measure, which read its extracted parasitics. Both run when the first fails.
+SIGNOFF_OUT  = build/signoff/marina_ddc
+SIGNOFF_ARGS =
+
+signoff: final
+	signoff run signoff/marina_ddc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
+	status=$$?; \
+	bash scripts/measure.sh $(RESULTS) $(SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+measure:
+	bash scripts/measure.sh $(RESULTS) $(SIGNOFF_OUT)
 
 # CONTINUOUS INTEGRATION
 

@@ -360,3 +360,141 @@ model of that cell (``ICG_MODEL`` below) to the file list:
    obj_dir/Vmarina_ddc_tb +test=workload +period_ns=0.8889
 
 The build takes about five minutes.
+
+Own checks on the layout
+------------------------
+
+The targets that signoff does not measure are held by the project's own
+scripts, which read the final database of a flow run. ``scripts/measure.sh``
+runs all six on one results folder (``build/flow/results/asap7/marina_ddc/base``
+unless another is given). Parasitics come from signoff's extraction when its
+out folder is given as the second argument (``OUT/parasitics/SS.spef``,
+``TT.spef`` and ``FF.spef``), and otherwise from the flow's ``6_final.spef``.
+The script prints one verdict line per check and ``N passed, N failed``, and
+exits nonzero when a check failed or could not run. ``MEASURE_WORK`` sets the
+folder for its logs and builds (default ``build/measure``).
+
+A check passes only when it ran to the end and printed PASS. A missing tool
+or file, a netlist, DEF or chain list that does not parse to its end, a SPEF
+that leaves a loaded net out, and a crash all give FAIL and a nonzero exit.
+Each check was seen to fail on the bad input in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 22 26 26
+
+   * - check
+     - target
+     - command
+     - bad input
+     - printed
+   * - SLVT share
+     - at most 35% of the standard cells
+     - ``python3 scripts/slvt_share.py 6_final.odb``
+     - the first synthesized netlist (run 01)
+     - ``FAIL SLVT share 35.2% above 35%``
+   * - utilization
+     - die 1.5:1 within 0.02, and 54% within 2 points on a floorplan
+       database
+     - ``DATABASE=6_final.odb openroad -exit scripts/utilization.tcl``
+     - the trial database with the die widened by 20 um
+     - ``die aspect ratio 1.640 is off the target of 1.5``, then
+       ``FAIL utilization and outline``
+   * - clock skew and insertion delay
+     - 80 ps within each branch and at crossing flops, 350 ps full rate and
+       420 ps divided, at SS and FF
+     - ``scripts/clock_skew.sh 6_final.odb SPEF``
+     - the trial database with the leaf buffer of delay bank 0's read clock
+       (BUFx12) swapped for HB4xp67
+     - quarter-rate skew 657.4 ps at SS and 290.5 ps at FF, and
+       ``FAIL clock skew at the fast corner: 3 misses against 80.0 ps of
+       skew and 350.0 and 420.0 ps of insertion delay``
+   * - scan shift
+     - every bit of every chain comes out as shifted in
+     - ``python3 scripts/scan_shift_sim.py --netlist 6_final.v --chains
+       scan_chains.txt``
+     - the netlist of the main flow's ``3_place.odb`` with the SI pin of the
+       middle flop of chain 1 left open
+     - ``chain 1: 2142 flops, 2175 bits checked, 1087 wrong``, the other
+       chains 0 wrong, then ``FAIL``
+   * - four-state reset
+     - no control output unknown after reset
+     - ``python3 scripts/four_state_sim.py --netlist 6_final.v``
+     - the trial netlist with the D pin of ``root_count[0]`` left open
+     - ``bb_clk is unknown`` from 206 ns on, ``4543 checks, 2842 unknown``,
+       then ``FAIL``
+   * - idle power ratio
+     - idle standard-cell power at most 15% of full load
+     - ``scripts/power_ratio.sh 6_final.odb TT.spef``
+     - the workload's activity given as the idle run's
+     - ``FAIL idle standard-cell power is 100.0% of full load, above 15%``
+
+The same checks also failed on inputs that cannot be judged. A truncated
+netlist gave ``does not end with endmodule``, a truncated database made
+OpenROAD abort (``openroad stopped with code -6``), a SPEF without the net of
+one clock leaf gave ``leaves 1 loaded nets without parasitics``, a truncated
+SPEF stopped at a syntax error (STA-1670), and a chain list with a bad length
+gave ``cannot read line 1``. Without the tools on the path each script printed
+``cannot start`` or ``cannot write a netlist`` and FAIL. The utilization
+script crashes on a corrupt database without a verdict of its own, so
+``scripts/measure.sh`` reports its exit code as the failure.
+
+Results on the routing trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the routing trial (run 07, ``6_final.odb`` with
+its own ``6_final.spef``), not from a sign-off database. Its placement is
+older than the main flow's and its scan inputs drive no pin. The scan shift
+was therefore also run on the main flow's placed database, whose chains are
+stitched. Clock and power figures rest on the SRAMs' typical-only views and
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - check
+     - figures
+     - database
+     - result, run time
+   * - SLVT share
+     - 0.0% of 109,786 cells (29.1% LVT, 70.9% RVT)
+     - routing trial
+     - PASS, 5 s
+   * - utilization
+     - 57.14% (13,948 um2 of cells and 2,944 um2 of macros in a
+       29,561 um2 core), die aspect ratio 1.500
+     - routing trial
+     - PASS, 6 s
+   * - clock skew, SS
+     - within branches 14.3 (full), 29.2 (half), 57.1 (quarter), 32.5
+       (control), 16.8 (free) and 8.4 ps (ring), worst crossing 74.0 ps
+       (free to half), insertion 400.2 ps full rate and 369.4 ps divided
+     - routing trial
+     - FAIL on the full-rate insertion delay
+   * - clock skew, FF
+     - within branches at most 43.8 ps (quarter), worst crossing 35.9 ps
+       (control to free), insertion 222.8 and 232.8 ps
+     - routing trial
+     - passes, 4.7 min for both corners
+   * - scan shift
+     - chains 0 to 3 gave 1087, 1088, 1088 and 48 wrong bits
+     - routing trial
+     - FAIL, as expected, 132 s
+   * - scan shift
+     - 4 chains of 2141, 2142, 2142 and 62 flops, 0 wrong bits
+     - main flow, ``3_place.odb``
+     - PASS, 134 s
+   * - four-state reset
+     - 4,543 checks, none unknown, 12 valid outputs
+     - routing trial netlist
+     - PASS, 67 s
+   * - idle power ratio
+     - 0.278 mW idle against 19.21 mW under the workload at TT, 1.45%
+     - routing trial
+     - PASS, 16.5 min with the bench build, 2.7 min without
+
+The full-rate insertion miss is the one recorded for run 07 (400 ps through
+the free root registers). ``scripts/measure.sh`` on the routing trial printed
+``4 passed, 2 failed`` in 8.2 minutes. Its scan shift fails at once, because
+the trial has no chain list.

@@ -1,8 +1,8 @@
 #!/bin/sh
-database=${1:?usage: $0 DATABASE [SPEF_FOLDER]}
-spef_folder=${2:-}
+database=${1:?usage: $0 DATABASE [SPEF_FILE_OR_FOLDER]}
+parasitics=${2:-}
 project=$(cd "$(dirname "$0")/.." && pwd)
-logs=$project/build/measure/logs
+logs=${MEASURE_WORK:-$project/build/measure}/logs
 mkdir -p "$logs"
 
 if [ ! -f "$database" ]; then
@@ -16,26 +16,27 @@ status=0
 for corner in slow fast; do
     log=$logs/clock_skew_$corner.log
 
-    # signoff names its parasitics after the Liberty corner
-    spef=
-    if [ -n "$spef_folder" ]; then
+    # signoff names its parasitics after the Liberty corner. A single file,
+    # as the flow extracts it, serves both corners.
+    spef=$parasitics
+    if [ -d "$parasitics" ]; then
         case $corner in
-            slow) spef=$spef_folder/SS.spef ;;
-            fast) spef=$spef_folder/FF.spef ;;
+            slow) spef=$parasitics/SS.spef ;;
+            fast) spef=$parasitics/FF.spef ;;
         esac
-        if [ ! -f "$spef" ]; then
-            echo "FAIL cannot read $spef"
-            status=1
-            continue
-        fi
+    fi
+    if [ -n "$spef" ] && [ ! -f "$spef" ]; then
+        echo "FAIL cannot read $spef"
+        status=1
+        continue
     fi
 
     DATABASE=$database CORNER=$corner SPEF=$spef \
         openroad -no_init -threads 4 -exit "$project/scripts/clock_skew.tcl" > "$log" 2>&1
     result=$?
-    grep -E '^(FIGURE|  |note|clock pins|buffer|branch|no path|parasitics)' "$log"
+    grep -E '^(FIGURE|  |note|clock pins|buffer|branch|no path|parasitics|unannotated)' "$log"
     if [ $result -ne 0 ] || ! grep -q '^PASS' "$log"; then
-        grep -E '^(FAIL|Error)' "$log" || echo "FAIL openroad stopped at the $corner corner, see $log"
+        grep -E '^(FAIL|Error|\[ERROR)' "$log" || echo "FAIL openroad stopped at the $corner corner, see $log"
         status=1
     fi
 done

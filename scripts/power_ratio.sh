@@ -3,7 +3,7 @@ database=${1:?usage: $0 DATABASE [SPEF]}
 spef=${2:-}
 project=$(cd "$(dirname "$0")/.." && pwd)
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
-work=$project/build/measure/power
+work=${MEASURE_WORK:-$project/build/measure}/power
 mkdir -p "$work"
 
 fail() {
@@ -49,7 +49,7 @@ keep_if_same "$work/new_cells.v" "$work/cells.v"
 
 # SIMULATION
 
-sources="$work/cells.v $project/sim/cells/ICGx2_ASAP7_75t_R.v $project/sim/macros/*.sv $netlist
+sources="$work/cells.v $project/sim/cells/*.v $project/sim/macros/*.sv $netlist
     $project/tb/ring_driver.sv $project/tests/power/power_tb.sv"
 binary=$work/obj/Vpower_tb
 if [ ! -x "$binary" ] || [ -n "$(find $sources -newer "$binary" 2>/dev/null)" ]; then

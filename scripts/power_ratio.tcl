@@ -60,13 +60,8 @@ if {!$::clock_tree_built} {
 read_sdc $project/constraints/func.sdc
 source $platform/setRC.tcl
 
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-    puts "parasitics from $::env(SPEF)"
-} else {
-    estimate_parasitics -placement
-    puts "parasitics estimated from placement"
-}
+source $project/scripts/read_parasitics.tcl
+read_parasitics [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 
 # RUNS
 

@@ -14,26 +14,39 @@ CELL = re.compile(r"_ASAP7_75t_(SL|SRAM|L|R)$")
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
 
 
+def fail(message):
+    print(f"FAIL {message}")
+    sys.exit(1)
+
+
 def masters_from_verilog(path):
     instance = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\(")
+    ended = False
     for line in open(path):
         found = instance.match(line)
         if found:
             yield found.group(1)
+        ended = line.strip() == "endmodule"
+    if not ended:
+        fail(f"{path} does not end with endmodule, so it was cut short")
 
 
 def masters_from_def(path):
     component = re.compile(r"^\s*-\s+\S+\s+(\S+)")
-    inside = False
+    declared = None
+    listed = 0
     for line in open(path):
         if line.startswith("COMPONENTS"):
-            inside = True
+            declared = int(line.split()[1])
         elif line.startswith("END COMPONENTS"):
-            return
-        elif inside:
+            break
+        elif declared is not None:
             found = component.match(line)
             if found:
+                listed += 1
                 yield found.group(1)
+    if declared is None or listed != declared:
+        fail(f"{path} lists {listed} components against {declared} declared")
 
 
 def masters_from_odb(path):
@@ -50,25 +63,33 @@ def main():
     arguments = parser.parse_args()
 
     if not os.path.isfile(arguments.design):
-        print(f"FAIL cannot read {arguments.design}")
-        sys.exit(1)
+        fail(f"cannot read {arguments.design}")
 
     extension = os.path.splitext(arguments.design)[1]
     if extension == ".odb":
         try:
             import odb  # noqa: F401
         except ImportError:
-            # Only OpenROAD's own Python reads a database
+            # Only OpenROAD's own Python reads a database. A crash there prints
+            # no verdict, so the end of its error output is shown instead.
             command = ["openroad", "-no_splash", "-no_init", "-python", "-exit", os.path.abspath(__file__), arguments.design]
-            sys.exit(subprocess.call(command, stderr=subprocess.DEVNULL))
+            try:
+                result = subprocess.run(command, capture_output=True, text=True)
+            except OSError as error:
+                fail(f"cannot start openroad: {error.strerror}")
+            print(result.stdout.rstrip())
+            verdicts = [line for line in result.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
+            if not verdicts:
+                print("\n".join(result.stderr.strip().splitlines()[-5:]))
+                fail(f"openroad stopped with code {result.returncode} on {arguments.design}")
+            sys.exit(0 if result.returncode == 0 and verdicts[-1].startswith("PASS") else 1)
         masters = masters_from_odb(arguments.design)
     elif extension == ".def":
         masters = masters_from_def(arguments.design)
     elif extension == ".v":
         masters = masters_from_verilog(arguments.design)
     else:
-        print(f"FAIL cannot read {arguments.design}: not .v, .def or .odb")
-        sys.exit(1)
+        fail(f"cannot read {arguments.design}: not .v, .def or .odb")
 
     flavours = Counter()
     physical = 0
@@ -86,16 +107,14 @@ def main():
     print(f"{cells} standard cells counted, {physical} fill, tap and decap cells "
           f"and {other} others (macros) left out")
     if cells == 0:
-        print(f"FAIL no standard cell found in {arguments.design}")
-        sys.exit(1)
+        fail(f"no standard cell found in {arguments.design}")
     for flavour in ("L", "R", "SL", "SRAM"):
         print(f"  {flavour:4s} {flavours[flavour]:7d}  {100.0 * flavours[flavour] / cells:5.1f}%")
 
     share = 100.0 * flavours["SL"] / cells
     print(f"FIGURE slvt_share_pct {share:.2f}")
     if share > LIMIT_PCT:
-        print(f"FAIL SLVT share {share:.1f}% above {LIMIT_PCT:.0f}%")
-        sys.exit(1)
+        fail(f"SLVT share {share:.1f}% above {LIMIT_PCT:.0f}%")
     print(f"PASS SLVT share {share:.1f}% within {LIMIT_PCT:.0f}%")
 
 

@@ -1,4 +1,9 @@
-read_db $::env(DATABASE)
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : ""}]
+if {![file isfile $database]} {
+    puts "FAIL cannot read the database '$database'"
+    exit 1
+}
+read_db $database
 set block [ord::get_db_block]
 
 # AREAS
@@ -32,7 +37,7 @@ foreach inst [$block getInsts] {
 }
 
 if {$core_area <= 0.0 || $cell_area <= 0.0} {
-    puts "FAIL no core or no standard cells in $::env(DATABASE)"
+    puts "FAIL no core or no standard cells in $database"
     exit 1
 }
 
@@ -57,7 +62,7 @@ set aspect_target 1.5
 set aspect_tolerance 0.02
 set failures 0
 if {abs($aspect - $aspect_target) > $aspect_tolerance} {
-    puts "die aspect ratio $aspect is off the target of $aspect_target"
+    puts [format "die aspect ratio %.3f is off the target of %.1f" $aspect $aspect_target]
     incr failures
 }
 

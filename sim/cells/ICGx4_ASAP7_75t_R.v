@@ -1,0 +1,17 @@
+// Behavioural model of the kit's integrated clock gate, which Liberty leaves out.
+module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input  ENA;
+    input  SE;
+    input  CLK;
+
+    reg enable_latched;
+
+    // Latch open while the clock is low
+    always @(CLK or ENA or SE)
+        if (!CLK)
+            enable_latched = ENA | SE;
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
