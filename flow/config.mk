@@ -46,6 +46,9 @@ export SYNTH_ARGS             = -noabc
 # The rotator's sine and cosine table is a 7,680-bit ROM that maps to logic
 export SYNTH_MEMORY_MAX_BITS  = 8192
 
+# Register arrays keep their RTL names (flow/register_arrays.tcl)
+export SYNTH_CANONICALIZE_TCL = $(FLOW)/register_arrays.tcl
+
 # FLOORPLAN
 
 export DIE_AREA  = 0 0 213.786 142.56
