@@ -24,3 +24,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/pre_global_route.tcl
 # costs a pass over every net
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# REPORTS
+
+# The flow's own timing reports took 11 minutes in the last stage, and
+# sign-off times the design afresh
+export SKIP_REPORT_METRICS = 1
