@@ -204,6 +204,14 @@ dict for {group pins} $free_groups {
         insert_buffer -buffer_cell $delay_cell -load_pins $pins -location [list $x $y] \
             -buffer_name clock_delay_free -net_name clock_delay_free_net
     }] count arrival
+
+    # The chain's last buffer drives the whole group, and as a BUFx2 it gave
+    # the root cluster's 20 clock pins 61 ps of slew at TT, over the 60 ps limit
+    set driver [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+    if {$count > 0} {
+        replace_cell [$driver getName] BUFx4f_ASAP7_75t_L
+        set arrival [mean_arrival $pins]
+    }
     puts [format "free group at (%.1f, %.1f) um: %d registers, %d delay buffers, mean arrival %.1f ps" \
         $x $y [llength $pins] $count $arrival]
 }
