@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 ORFS4 = $(ORFS) NUM_CORES=4
 ORFS8 = $(ORFS) NUM_CORES=8
 
-.PHONY: synth floorplan place cts route final check-floorplan place-image signoff measure
+.PHONY: synth floorplan place cts route final check-floorplan place-image final-image signoff measure
 
 synth:
 	$(ORFS4) synth
@@ -57,6 +57,17 @@ place-image: place
 		      $(KIT)/lef/fakeram_256x64.lef \
 		--technology $(KIT)/KLayout/asap7.lyt --layers $(KIT)/KLayout/asap7.lyp \
 		--png runs/marina_ddc_placed.png
+
+final-image: final
+	$(PYTHON_EXE) flow/layout_image.py --def $(RESULTS)/6_final.def \
+		--lef $(KIT)/lef/asap7_tech_1x_201209.lef \
+		      $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		      $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		      $(KIT)/lef/fakeregfile_32x46.lef \
+		      $(KIT)/lef/fakeram7_128x64.lef \
+		      $(KIT)/lef/fakeram_256x64.lef \
+		--technology $(KIT)/KLayout/asap7.lyt --layers $(KIT)/KLayout/asap7.lyp \
+		--png runs/marina_ddc_final.png
 
 # MODEL AND VECTORS
 

@@ -442,6 +442,7 @@ script crashes on a corrupt database without a verdict of its own, so
 Results on the routing trial
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The figures of the signed-off layout are in the record of run 10 in runs/.
 The figures below come from the routing trial (run 07, ``6_final.odb`` with
 its own ``6_final.spef``), not from a sign-off database. Its placement is
 older than the main flow's and its scan inputs drive no pin. The scan shift

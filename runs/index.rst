@@ -87,6 +87,38 @@ hold slack. Placed figures use ideal clocks.
      - 0 router violations
      - 57.6% utilization
 
+   * - 08
+     - main flow from run 06's placement, SRAM clock buffers, scan_en setup
+       left out of repair; first sign-off run
+     - filled GDS; signoff FAIL on rtl and clocks
+     - +111 (signoff, SS)
+     - 0
+     - +32.8 SS, +9.0 FF (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 57.9% utilization
+
+   * - 09
+     - resynthesis with register arrays mapped before the memory passes
+     - detailed routing (stopped for run 10)
+     - +80 (flow, after the tree)
+     - 0
+     - +15 (flow)
+     - 0
+     - not routed
+     -
+
+   * - 10
+     - run 09's placement, BUFx4f ahead of the free root registers; whole
+       sign-off run
+     - filled GDS; SIGNOFF PASS
+     - +103 (signoff, SS)
+     - 0
+     - +32.8 SS, +9.4 FF (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 57.9% utilization
+
 Records:
 
 * ``01_first_synthesis.rst``
@@ -96,3 +128,5 @@ Records:
 * ``05_balanced_clock_tree.rst``
 * ``06_clock_tree_main_flow.rst``
 * ``07_route_to_gds.rst``
+* ``08_main_flow_signoff.rst``
+* ``10_signoff_pass.rst`` (run 09 is described there)
