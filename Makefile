@@ -103,7 +103,8 @@ SIGNOFF_OUT  = build/signoff/marina_ddc
 SIGNOFF_ARGS =
 
 signoff: final
-	signoff run signoff/marina_ddc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
+	signoff run signoff/marina_ddc.toml -D results=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
+		--out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
 	status=$$?; \
 	bash scripts/measure.sh $(RESULTS) $(SIGNOFF_OUT) || status=1; \
 	exit $$status
