@@ -107,3 +107,15 @@ build/flow10/results/asap7/marina_ddc/base build/signoff/run10``:
      - FAIL, scan_out[2:0] unknown in functional mode, as in run 08
    * - idle power ratio (TT)
      - 0.287 mW idle against 19.36 mW with the datapath running, 1.48%; against signoff's workload average (3.95 mW of cells) 7.3%; pass
+
+Repeat through make
+-------------------
+
+``make signoff WORK_HOME=build/flow10 SIGNOFF_OUT=build/signoff/makecheck``
+found every flow stage up to date but the GDS merge, which it repeated, and
+ran signoff again::
+
+    SIGNOFF PASS marina_ddc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check now compared the run with ``runs/signoff.csv`` and passed
+its 16 items.
