@@ -450,6 +450,17 @@ The pins are placed by side and then by the placer within the side:
 * north: clk_ring, rst_ring_n, ring_in_*, ring_out_* (M5)
 * south: scan_mode, scan_en, scan_in, scan_out (M5)
 
+.. figure:: ../runs/marina_ddc_units.png
+   :width: 100%
+
+   Placed database of run 10 (3_place.odb), every cell and macro coloured
+   by its unit, drawn by ``flow/unit_image.py``.
+
+In run 10 the data enters at the mod_data pins on the west edge, runs
+through the integrators and the half-rate chain in the west and middle
+regions, and leaves the MAC array through the output stage at the bb pins in
+the middle of the east edge.
+
 The power grid uses M1 and M2 rails of 0.018 um at the row pitch, M5 straps of
 0.12 um and M6 straps of 0.288 um at a 5.4 um pitch, and M7 straps of 0.544 um
 at a 10.8 um pitch, which carry the block's VDD and VSS pins. Over every macro
