@@ -11,7 +11,8 @@ reference into the design, no DPI, no parameter override and writes no file.
 Each run selects one test with ``+test=NAME``, and signoff appends
 ``+period_ns=0.8889`` for clk_mod. A run ends with ``BENCH PASS``, or with
 ``BENCH FAIL`` and the first reason found. The workload run prints
-``FIGURE full_rate_cycles_per_sample``.
+``FIGURE full_rate_cycles_per_sample`` and the bounds of its full-load window,
+``FIGURE full_load_start_ns`` and ``FIGURE full_load_end_ns``.
 
 Bench
 -----
@@ -108,7 +109,8 @@ their section in the interface specification.
      - Loads profile 0 through the ring while parked, writes run = 1 and
        compares every output from the first to the last line of the expected
        file. Needs at least 65 outputs. Prints the mean number of clk_mod
-       cycles between outputs. Its activity gives the power figures.
+       cycles between outputs. Its activity from the rising edge of the first
+       checked output to that of the last gives signoff's full-load power.
      - Output, Control
      - ``+test=workload``
      - PASS
@@ -425,9 +427,13 @@ Each check was seen to fail on the bad input in the table.
        then ``FAIL``
    * - idle power ratio
      - idle standard-cell power at most 15% of full load
-     - ``scripts/power_ratio.sh 6_final.odb TT.spef``
-     - the workload's activity given as the idle run's
-     - ``FAIL idle standard-cell power is 100.0% of full load, above 15%``
+     - ``scripts/power_ratio.sh 6_final.odb OUT``
+     - signoff's report without ``macro_power_mw``; run 10's report, whose
+       power has no window; a report with full load cut to 1.5 mW
+     - ``gives no standard-cell power (KeyError: 'macro_power_mw')``,
+       ``gives power over the whole workload run, with no window``, and
+       ``FAIL idle standard-cell power is 19.1% (TT) and 5.8% (SS) of full
+       load, above 15%``
 
 The same checks also failed on inputs that cannot be judged. A truncated
 netlist gave ``does not end with endmodule``, a truncated database made
@@ -438,6 +444,35 @@ gave ``cannot read line 1``. Without the tools on the path each script printed
 ``cannot start`` or ``cannot write a netlist`` and FAIL. The utilization
 script crashes on a corrupt database without a verdict of its own, so
 ``scripts/measure.sh`` reports its exit code as the failure.
+
+Idle and full-load power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The idle target compares the standard-cell power of the routed design in two
+states, both at TT on signoff's extracted parasitics:
+
+* Full load is signoff's power check on the workload run, counted from
+  ``full_load_start_ns`` to ``full_load_end_ns`` (the ``[power]`` table of
+  ``signoff/marina_ddc.toml``). Reset, profile load and the 16-frame flush
+  after the wake are outside this window. Standard-cell power is signoff's
+  ``power_mw`` less ``macro_power_mw`` and ``pad_power_mw``.
+* Idle comes from our own gate-level run (``tests/power/power_tb.sv``,
+  ``+run=idle``). It releases reset with run = 0, so the path parks at the
+  first frame boundary while clk_mod and the modulator data keep running and
+  the ring carries no frame. Activity is taken over 64 frames after 1,024
+  settling cycles.
+
+``scripts/power_ratio.sh DATABASE OUT [PARASITICS]`` reads the full-load
+figure from ``OUT/report.json`` and passes when idle is at most 15% of full
+load at TT and at SS. It fails when the report is missing, was made on
+another database, has no window or no figure, or holds a power check that did
+not pass. Signoff gives power at TT alone, so the SS figures come from our
+own runs, idle and workload, with the SS libraries and ``SS.spef``. Our
+workload run uses the same case and profile as the bench and ends on the
+same frame. The script prints the hand-off table as FIGURE lines. Macro power
+in it is the figure stated in the requirements (Interfaces and floorplan),
+22.0 mW for the 12 macros, at both corners and in idle too, so every total is
+an estimate.
 
 Results on the routing trial
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

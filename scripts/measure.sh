@@ -53,7 +53,7 @@ check utilization env DATABASE="$database" openroad -no_init -no_splash -threads
 check clock_skew sh scripts/clock_skew.sh "$database" "$corner_parasitics"
 check scan_shift python3 scripts/scan_shift_sim.py --netlist "$netlist" --chains "$results/scan_chains.txt" --work "$work/scan"
 check four_state python3 scripts/four_state_sim.py --netlist "$netlist" --work "$work/four_state"
-check power_ratio sh scripts/power_ratio.sh "$database" "$typical_parasitics"
+check power_ratio sh scripts/power_ratio.sh "$database" "$signoff_out"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -5,6 +5,11 @@ set platform /opt/orfs/flow/platforms/asap7
 if {[info exists ::env(PLATFORM_DIR)]} {
     set platform $::env(PLATFORM_DIR)
 }
+set corner $::env(CORNER)
+if {$corner ni {TT SS FF}} {
+    error "unknown corner $corner"
+}
+set suffix [string tolower $corner]
 
 # DESIGN
 
@@ -28,8 +33,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The kit's library files, as the platform names them, at the typical corner
-# of the sign-off power figure
+# The kit's library files, as the platform names them. The macros have a
+# typical view only, which is read at every corner.
 set library_files {
     AO_%s_%s_nldm_211120.lib.gz
     INVBUF_%s_%s_nldm_220122.lib.gz
@@ -39,7 +44,7 @@ set library_files {
 }
 foreach threshold [dict keys $thresholds] {
     foreach pattern $library_files {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $pattern $threshold TT]
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $pattern $threshold $corner]
     }
 }
 foreach macro [dict keys $macros] {
@@ -99,22 +104,35 @@ proc cell_power {run activity} {
     }
 
     set power [sta::design_power [sta::cmd_scene]]
-    set total [expr {[lindex $power 3] - [lindex $power 19] - [lindex $power 23]}]
-    set leakage [expr {[lindex $power 2] - [lindex $power 18] - [lindex $power 22]}]
-    puts [format "FIGURE %s_cell_power_mw %.4f" $run [expr {$total * 1e3}]]
-    puts [format "  leakage %.4f mW, clock network %.4f mW, macros %.4f mW left out" \
-        [expr {$leakage * 1e3}] [expr {[lindex $power 15] * 1e3}] [expr {[lindex $power 19] * 1e3}]]
-    return $total
+    set mw {}
+    foreach value $power {
+        lappend mw [expr {$value * 1e3}]
+    }
+    lassign $mw internal switching leakage total
+    lassign [lrange $mw 16 19] macro_internal macro_switching macro_leakage macro_total
+    lassign [lrange $mw 20 23] pad_internal pad_switching pad_leakage pad_total
+    puts [format "FIGURE %s_cell_power_mw_%s %.4f" $run $::suffix [expr {$total - $macro_total - $pad_total}]]
+    puts [format "  internal %.4f, switching %.4f, leakage %.4f mW" [expr {$internal - $macro_internal - $pad_internal}] \
+        [expr {$switching - $macro_switching - $pad_switching}] [expr {$leakage - $macro_leakage - $pad_leakage}]]
+    puts [format "  sequential %.4f, combinational %.4f, clock network %.4f mW" \
+        [lindex $mw 7] [lindex $mw 11] [lindex $mw 15]]
+    puts [format "  macros by their Liberty views %.4f mW, left out" $macro_total]
 }
 
-set idle [cell_power idle $::env(IDLE_ACTIVITY)]
-set load [cell_power workload $::env(LOAD_ACTIVITY)]
+cell_power idle $::env(IDLE_ACTIVITY)
+cell_power workload $::env(LOAD_ACTIVITY)
 
-set ratio_limit 15.0
-set ratio [expr {100.0 * $idle / $load}]
-puts [format "FIGURE idle_power_ratio_pct %.2f" $ratio]
-if {$ratio > $ratio_limit} {
-    puts [format "FAIL idle standard-cell power is %.1f%% of full load, above %.0f%%" $ratio $ratio_limit]
-    exit 1
+# STATED MACRO POWER
+
+# The requirements give one figure for each macro type and no idle figure
+set stated $::env(MACRO_MW)
+set macro_mw 0.0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} continue
+    if {![dict exists $stated $name]} {
+        error "no stated power for macro $name"
+    }
+    set macro_mw [expr {$macro_mw + [dict get $stated $name]}]
 }
-puts [format "PASS idle standard-cell power is %.1f%% of full load" $ratio]
+puts [format "FIGURE macro_stated_power_mw %.4f" $macro_mw]

@@ -110,3 +110,13 @@ scheme = "qualified"
 from = ["u_register_file.read_data"]
 to = ["u_ring_node.read_hold"]
 reason = "held in clk_mod while acknowledge is high, and taken in clk_ring only on the synchronised acknowledge"
+
+# POWER
+
+# Full load is the workload run from its first checked output to its last,
+# while every stage runs. Reset, profile load and the flush after the wake
+# are left out.
+[power]
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"

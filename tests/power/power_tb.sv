@@ -13,6 +13,8 @@ module power_tb;
     localparam logic [7:0]  DONE         = 8'h01;
 
     localparam int FRAME_CYCLES = 32;
+    localparam int FRAME_ZERO = 34;    // frame 0 starts about 34 cycles after the release edge
+    localparam int VALID_CYCLE = 6;    // quarter-rate cycle of the frame with bb_valid high
     localparam int MOD_DEPTH = 1 << 16;
     localparam int IDLE_SETTLE_CYCLES = 1024;
     localparam int WATCHDOG_CYCLES = 40000;
@@ -203,6 +205,9 @@ module power_tb;
         string  run_name;
         string  dump_file;
         int     window_cycles;
+        int     first_frame;
+        int     release_cycle;
+        int     last_frame;
         longint start_ps;
 
         if (!$value$plusargs("run=%s", run_name)) begin
@@ -212,25 +217,29 @@ module power_tb;
             dump_file = {"build/measure/power/", run_name, ".vcd"};
         end
         if (!$value$plusargs("window=%d", window_cycles)) begin
-            window_cycles = 64 * FRAME_CYCLES;
+            window_cycles = 0;
         end
 
         $readmemh("tests/cases/workload/params.hex", params);
         mod_count = params[0];
-        if (mod_count < 1 || mod_count > MOD_DEPTH) begin
+        release_cycle = params[1];
+        last_frame = params[2] - 1;
+        if (mod_count < 1 || mod_count > MOD_DEPTH || release_cycle < 1 || last_frame < 1) begin
             fail("params.hex of the workload case is missing or wrong");
         end
         $readmemh("tests/cases/workload/mod_data.hex", mod_words, 0, mod_count - 1);
         $readmemh("tests/cases/profiles.hex", profile_words);
         mod_data = mod_words[0];
 
-        while (cycle < 16) begin
+        while (cycle < release_cycle) begin
             @(posedge clk_mod);
         end
         #0.1;
         rst_mod_n = 1'b1;
         rst_ring_n = 1'b1;
 
+        // The workload window runs from the first output to the output of the
+        // case's last expected line, as the testbench's full-load window does.
         // Idle leaves run at 0 and the ring without frames, so the path parks
         // at the first frame boundary after the reset sequence.
         case (run_name)
@@ -239,10 +248,20 @@ module power_tb;
                 load_profile(0);
                 write_register(CONTROL, RUN);
                 @(posedge bb_valid);
-                wait_cycles(FRAME_CYCLES);
+                first_frame = (cycle - release_cycle - FRAME_ZERO - 4 * VALID_CYCLE + FRAME_CYCLES / 2) / FRAME_CYCLES;
+                if (window_cycles == 0) begin
+                    window_cycles = (last_frame - first_frame) * FRAME_CYCLES;
+                end
+                if (window_cycles < 16 * FRAME_CYCLES) begin
+                    fail($sformatf("first output in frame %0d leaves %0d cycles before the case ends",
+                                   first_frame, window_cycles));
+                end
             end
             "idle": begin
                 wait_cycles(IDLE_SETTLE_CYCLES);
+                if (window_cycles == 0) begin
+                    window_cycles = 64 * FRAME_CYCLES;
+                end
             end
             default: fail($sformatf("unknown run %s", run_name));
         endcase
