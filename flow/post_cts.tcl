@@ -158,6 +158,16 @@ insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net clk_mod \
     -location [list [expr {[$port xMin] / 1000.0}] [expr {[$port yMin] / 1000.0}]] \
     -buffer_name clock_root -net_name clock_root_net
 
+# Mean arrival of every branch, for the log
+proc report_branches {label} {
+    set sinks [branch_sinks]
+    set line "branch means $label:"
+    foreach branch {full half quarter control free} {
+        append line [format " %s %.1f" $branch [mean_arrival [dict get $sinks $branch]]]
+    }
+    puts "$line ps"
+}
+
 # BRANCH BALANCE
 
 # Each gate's tree is balanced alone, so the divided branches would arrive
@@ -165,6 +175,15 @@ insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net clk_mod \
 # branch is brought to the latest branch's mean by a chain of delay buffers,
 # on the gate output or ahead of the free registers, since crossings between
 # any two branches are timed paths.
+
+# After the root buffer the generated clocks kept their arrivals from before
+# it, about 70 ps late, and the free registers were balanced against those.
+# All delays are computed afresh here.
+report_branches "before the update"
+sta::delays_invalid
+estimate_parasitics -placement
+report_branches "updated"
+
 set delay_cell BUFx2_ASAP7_75t_L
 set sinks [branch_sinks]
 set target 0.0
@@ -200,9 +219,11 @@ dict for {group pins} $free_groups {
         set x [expr {$x + $pin_x / 1000.0 / [llength $pins]}]
         set y [expr {$y + $pin_y / 1000.0 / [llength $pins]}]
     }
+    set ::free_chain($group) {}
     lassign [add_delay $pins $target {
         insert_buffer -buffer_cell $delay_cell -load_pins $pins -location [list $x $y] \
             -buffer_name clock_delay_free -net_name clock_delay_free_net
+        lappend ::free_chain($group) [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
     }] count arrival
 
     # The chain's last buffer drives the whole group, and as a BUFx2 it gave
@@ -215,6 +236,10 @@ dict for {group pins} $free_groups {
     puts [format "free group at (%.1f, %.1f) um: %d registers, %d delay buffers, mean arrival %.1f ps" \
         $x $y [llength $pins] $count $arrival]
 }
+
+# SCAN ORDER
+
+source [file dirname [info script]]/scan_reorder.tcl
 
 # TIMING REPAIR
 
@@ -234,6 +259,53 @@ repair_timing_helper
 
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_branches "after repair"
+
+# FREE REGISTERS AGAIN
+
+# The figures after repair agree with a fresh session, which those of the
+# balance did not always do, so each free chain is shortened or lengthened
+# here to the latest gated branch, and hold is repaired again if it changed.
+set sinks [branch_sinks]
+set target 0.0
+foreach branch {full half quarter control} {
+    set target [expr {max($target, [mean_arrival [dict get $sinks $branch]])}]
+}
+set changed 0
+dict for {group pins} $free_groups {
+    set arrival [mean_arrival $pins]
+    set removed 0
+    while {$arrival - $target > 10.0 && [llength $::free_chain($group)] > 1} {
+        set buffer [lindex $::free_chain($group) 0]
+        set ::free_chain($group) [lrange $::free_chain($group) 1 end]
+        remove_buffers [list [$buffer getName]]
+        estimate_parasitics -placement
+        set arrival [mean_arrival $pins]
+        incr removed
+    }
+    if {[llength $::free_chain($group)] == 0} {
+        error "free group $group has no delay chain to adjust"
+    }
+    lassign [[lindex $::free_chain($group) end] getLocation] x y
+    lassign [add_delay $pins $target {
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins -of_objects [get_nets [[[lindex $::free_chain($group) end] findITerm A] getNet]] -filter "direction == input"] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name clock_delay_free -net_name clock_delay_free_net
+    }] added arrival
+    if {$removed + $added > 0} {
+        set changed 1
+    }
+    puts [format "free group %d: %d delay buffers removed, %d added, mean arrival %.1f ps against %.1f" \
+        $group $removed $added $arrival $target]
+}
+if {$changed} {
+    repair_timing_helper
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+}
+report_branches "final"
 
 # REPORTS
 

@@ -25,43 +25,19 @@ proc scan_clock_port {net} {
     }
 }
 
+source [file dirname [info script]]/scan_order.tcl
+
 proc scan_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine over columns of equal flop count, an even number of them, so a
-# chain starts and ends on the south side where its ports are.
 proc scan_serpentine {flops westward} {
     set points {}
     foreach inst $flops {
         lappend points [list $inst {*}[scan_centre $inst]]
     }
-    set points [lsort -integer -index 1 $points]
-    if {$westward} {
-        set points [lreverse $points]
-    }
-
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    set count [llength $points]
-    set columns [expr {max(2, 2 * round(sqrt(double($count) * $width / $height) / 2))}]
-
-    set order {}
-    for {set column 0} {$column < $columns} {incr column} {
-        set first [expr {$column * $count / $columns}]
-        set last [expr {($column + 1) * $count / $columns - 1}]
-        set slice [lsort -integer -index 2 [lrange $points $first $last]]
-        if {$column % 2} {
-            set slice [lreverse $slice]
-        }
-        foreach point $slice {
-            lappend order [lindex $point 0]
-        }
-    }
-    return $order
+    return [scan_serpentine_points $points $westward]
 }
 
 proc scan_port_x {block name} {
@@ -127,7 +103,8 @@ foreach chain {0 1 2 3} {
 
 # STITCH
 
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
 dict for {chain flops} $chains {
     set previous [[$block findBTerm scan_in\[$chain\]] getNet]
     foreach inst $flops {
@@ -138,8 +115,7 @@ dict for {chain flops} $chains {
     }
 
     # scan_out is tied low in the RTL. Follow the port back through its
-    # buffers to the tie cell, remove the tie and feed the last buffer from the
-    # chain's last flop.
+    # buffers to the tie cell and remove the tie.
     set net [[$block findBTerm scan_out\[$chain\]] getNet]
     set buffer NULL
     while {true} {
@@ -172,13 +148,22 @@ dict for {chain flops} $chains {
             odb::dbNet_destroy $tie_net
         }
     }
+
+    # A chain often ends on a datapath register without reset. Gate scan_out
+    # with scan_mode so that the port keeps the RTL's 0 in functional mode
+    # instead of carrying that register, unknown after reset.
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+    $gate setLocation {*}[[lindex $flops end] getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_mode_net
     if {$buffer eq "NULL"} {
-        set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
-        [$buffer findITerm Y] connect [[$block findBTerm scan_out\[$chain\]] getNet]
-        $buffer setLocation {*}[[lindex $flops end] getLocation]
-        $buffer setPlacementStatus PLACED
+        [$gate findITerm Y] connect [[$block findBTerm scan_out\[$chain\]] getNet]
+    } else {
+        set gated [odb::dbNet_create $block scan_out_gated_$chain]
+        [$gate findITerm Y] connect $gated
+        [$buffer findITerm A] connect $gated
     }
-    [$buffer findITerm A] connect $previous
 }
 
 # CHAIN LIST

@@ -199,6 +199,27 @@ foreach branch $branches {
     }
 }
 
+# WITHIN EACH DOMAIN
+
+# In functional mode the full-rate branch and the free root registers are one
+# clock, clk_mod. In shift mode every branch below the root runs on clk_mod.
+foreach {domain members} {
+    clk_mod_func  {full free}
+    clk_mod_shift {full half quarter control free}
+} {
+    set times {}
+    foreach branch $members {
+        foreach name $sinks($branch) {
+            lappend times $sink_time($name)
+        }
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    puts [format "FIGURE clock_skew_%s_%s_ps %.1f" $domain $corner $spread]
+    if {$spread > $skew_limit} {
+        incr failures
+    }
+}
+
 # BETWEEN BRANCHES
 
 # Each register's data pins are traced back to the registers that launch into

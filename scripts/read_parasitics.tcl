@@ -1,5 +1,8 @@
 proc read_parasitics {spef} {
     if {$spef eq ""} {
+        # As the flow estimates the tree: the platform's clock wire is 51
+        # ohm/um, against 19 on M5
+        set_wire_rc -clock -layer M5
         estimate_parasitics -placement
         puts "parasitics estimated from placement"
         return
