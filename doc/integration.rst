@@ -1,0 +1,425 @@
+Integration notes
+=================
+
+marina_ddc is one flat ASAP7 block, 213.786 um wide and 142.56 um high, with
+12 SRAM macros inside. The modulator pair abuts it on the west side and
+delivers clk_mod with mod_data, the baseband side takes bb_i, bb_q and
+bb_valid with the forwarded bb_clk on the east side, the register ring passes
+along the north side, and the scan ports are on the south side. These notes
+say what a chip integrator needs to place, supply, clock and time the block.
+
+Every figure below comes from run 10, the database that signed off, unless a
+row says otherwise. They will be replaced by the final run's figures.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of a finished layout into ``build/views/out``
+with ``scripts/views.sh``. It takes the parasitics from signoff's own
+extraction of the same database and refuses any other.
+``scripts/views_check.sh`` reads them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``marina_ddc.gds``
+     - the layout, as the flow wrote it
+   * - ``marina_ddc.lef``
+     - abstract: outline, pins, M7 supply straps, obstructions on M1 to M7
+   * - ``marina_ddc.v``
+     - netlist without supply pins and without fillers, decaps and taps
+   * - ``marina_ddc_SS.spef``, ``marina_ddc_FF.spef``
+     - signoff's extraction (one set of rules, so both files hold the same
+       values)
+   * - ``marina_ddc_func.sdc``, ``marina_ddc_shift.sdc``
+     - standalone constraints per mode, written after the clock tree, with
+       propagated clocks and the port budgets
+   * - ``marina_ddc_<mode>_<corner>.lib``
+     - timing model per mode (func, shift) and corner (SS, FF)
+
+The standalone SDC needs no project script. It names the registers that the
+port budgets count from, so it serves the netlist view. We read it in sta on
+the netlist and SPEF views and found the sign-off worst slacks again (setup
++102.8 ps, hold +32.8 ps at SS in func). The LEF and the four Liberty files
+of run 10 are committed in ``views/``. Three builds from run 10 gave the same
+bytes.
+
+Clocks
+------
+
+clk_mod comes from the modulator pair's PLL at 1.125 GHz (888.9 ps) and enters
+on the west side beside mod_data. Inside, it passes one clock gate per branch
+in a root cluster near the west side. The half-rate and quarter-rate gates
+pass every second or fourth edge, so clk_div2 and clk_div4 exist only inside
+the block. No divided clock reaches a port except as bb_clk.
+
+The block's budgets count from the mean clock arrival at its port registers,
+not from its clock pin. Integration must therefore balance the modulators'
+clock against the block's insertion delay. mod_data may change no earlier than
+the clock reaches the port registers and must settle within 310 ps after it.
+
+.. list-table:: Clock arrival at the port registers that the budgets refer to,
+   run 10, flat timing with the sign-off derates, early to late
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - FF
+   * - clk_mod, after the clk_mod pin
+     - 300.9 to 349.3 ps
+     - 182.3 to 211.9 ps
+   * - clk_ring, after the clk_ring pin
+     - 72.0 to 84.8 ps
+     - 44.2 to 51.7 ps
+
+**Gap: insertion delay per branch.** The branch insertion delays are being
+reworked, and the final figures are not in this version. The table gives run
+10's figures as ``scripts/clock_skew.tcl`` reported them (``make measure``,
+run 10's logs), from the clock pin to the earliest and latest sink of each
+branch. Run 10's full-rate insertion figure, 425.0 ps at SS against the
+350 ps target, is the latest of the free root registers on the ungated
+clk_mod.
+
+.. list-table:: Insertion delay by branch, run 10 (to be replaced)
+   :header-rows: 1
+
+   * - branch
+     - sinks
+     - SS
+     - FF
+   * - full rate (clk_mod)
+     - 320
+     - 317.3 to 335.9 ps
+     - 191.4 to 204.8 ps
+   * - half rate (clk_div2)
+     - 2,652
+     - 309.9 to 346.7 ps
+     - 191.1 to 221.7 ps
+   * - quarter rate (clk_div4)
+     - 3,208
+     - 305.7 to 350.2 ps
+     - 190.0 to 221.2 ps
+   * - control (clk_div4)
+     - 238
+     - 333.7 to 359.7 ps
+     - 201.8 to 222.2 ps
+   * - free root registers (clk_mod)
+     - 22
+     - 383.1 to 425.0 ps
+     - 225.9 to 237.3 ps
+   * - ring (clk_ring)
+     - 66
+     - 76.3 to 83.5 ps
+     - 46.0 to 51.4 ps
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+bb_clk is a 50% copy of the quarter-rate clock (281.25 MHz) made by a
+full-rate register near the east side. It rises three clk_mod periods
+(2666.7 ps) after the quarter-rate edge that launches bb_i, bb_q and
+bb_valid, which change only on that edge. The receiver samples them on the
+rising edge of bb_clk, and the budget leaves it 1.78 ns for setup and 0 for
+hold at the pins.
+
+.. list-table:: East pins, run 10, flat timing with the sign-off derates
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - data after the launching clk_mod edge
+     - 421 to 523 ps
+     - 246 to 300 ps
+   * - bb_clk rise after its clk_mod edge
+     - 478 to 553 ps
+     - 275 to 318 ps
+   * - setup slack under the 1.78 ns output delay
+     - 739 ps
+     - 756 ps
+   * - hold slack under an output delay of 0
+     - 751 ps
+     - 809 ps
+
+The data therefore lead the sampling edge by about 2.6 ns at the pins and
+hold for about 0.75 ns after it. Wiring and skew between the east pins and
+the receiver come out of these margins.
+
+Ring clock
+~~~~~~~~~~
+
+clk_ring runs at 100 MHz and is asynchronous to clk_mod. The node forwards
+every byte from ring_in to ring_out one clk_ring cycle later, so a chain of
+nodes is a shift register on clk_ring, and each hop is an ordinary timed path
+from one node's ring_out to the next node's ring_in. The budgets are 4.0 ns
+outside on each side, counted from the mean arrival at the ring registers.
+Inside, ring_out leaves 220 to 268 ps after the clk_ring pin at SS and 117 to
+142 ps at FF, and ring_in needs about 210 ps of setup at SS. A hop has about
+9 ns for wire and clock skew on setup. Hold is the tighter side. At FF,
+ring_out changes no earlier than 117 ps after the sending node's clk_ring
+pin, and ring_in must hold until about 18 ps after the receiving node's, so
+the receiving node's clk_ring may lag the sending node's by at most about
+95 ps plus the hop's wire delay. The integrator routes clk_ring along the
+chain and checks each hop flat.
+
+Pins
+----
+
+Signal pins are on the outline, on M4 on the west and east sides and on M5 on
+the north and south sides. Each pin is 0.024 um wide and 0.084 um deep. The
+table was made from the committed abstract with
+``python3 scripts/views_edit.py pins views/marina_ddc.lef``. The position is
+the pin's centre along its side from the lower-left corner: y on the west and
+east sides, x on the north and south sides.
+
+================  =====  =========  =====  =============
+pin               side   direction  layer  position (um)
+================  =====  =========  =====  =============
+clk_mod           west   input      M4     93.996
+rst_mod_n         west   input      M4     94.092
+mod_data[3]       west   input      M4     95.148
+mod_data[6]       west   input      M4     95.244
+mod_data[0]       west   input      M4     95.340
+mod_data[2]       west   input      M4     95.532
+mod_data[5]       west   input      M4     95.628
+mod_data[1]       west   input      M4     95.724
+mod_data[4]       west   input      M4     95.820
+mod_data[7]       west   input      M4     99.372
+mod_data[13]      west   input      M4     109.548
+mod_data[12]      west   input      M4     109.932
+mod_data[14]      west   input      M4     111.084
+mod_data[15]      west   input      M4     113.004
+mod_data[11]      west   input      M4     133.932
+mod_data[9]       west   input      M4     134.028
+mod_data[8]       west   input      M4     134.220
+mod_data[10]      west   input      M4     134.700
+ring_out_data[4]  north  output     M5     84.876
+rst_ring_n        north  input      M5     86.796
+ring_out_data[5]  north  output     M5     88.524
+ring_out_data[6]  north  output     M5     89.388
+ring_out_data[3]  north  output     M5     90.348
+ring_in_strobe    north  input      M5     91.116
+ring_out_data[7]  north  output     M5     91.500
+ring_out_strobe   north  output     M5     91.692
+ring_out_data[0]  north  output     M5     94.860
+ring_out_data[1]  north  output     M5     96.204
+ring_out_data[2]  north  output     M5     96.396
+ring_in_data[7]   north  input      M5     96.684
+ring_in_data[6]   north  input      M5     97.260
+ring_in_data[5]   north  input      M5     97.356
+ring_in_data[3]   north  input      M5     97.452
+ring_in_data[2]   north  input      M5     97.548
+ring_in_data[1]   north  input      M5     97.644
+clk_ring          north  input      M5     97.740
+ring_in_data[0]   north  input      M5     100.524
+ring_in_data[4]   north  input      M5     100.620
+bb_i[5]           east   output     M4     74.124
+bb_i[6]           east   output     M4     74.220
+bb_i[7]           east   output     M4     74.412
+bb_i[8]           east   output     M4     74.700
+bb_i[10]          east   output     M4     75.180
+bb_i[9]           east   output     M4     75.756
+bb_i[11]          east   output     M4     75.852
+bb_i[13]          east   output     M4     76.620
+bb_i[14]          east   output     M4     76.716
+bb_i[12]          east   output     M4     76.908
+bb_i[1]           east   output     M4     77.196
+bb_i[2]           east   output     M4     77.388
+bb_i[4]           east   output     M4     77.484
+bb_i[0]           east   output     M4     77.580
+bb_i[3]           east   output     M4     77.772
+bb_valid          east   output     M4     80.748
+bb_q[10]          east   output     M4     81.036
+bb_q[11]          east   output     M4     81.132
+bb_q[14]          east   output     M4     81.228
+bb_q[15]          east   output     M4     81.324
+bb_q[12]          east   output     M4     81.516
+bb_q[13]          east   output     M4     81.612
+bb_q[9]           east   output     M4     81.708
+bb_q[8]           east   output     M4     81.804
+bb_q[1]           east   output     M4     81.900
+bb_q[4]           east   output     M4     81.996
+bb_q[2]           east   output     M4     82.092
+bb_q[5]           east   output     M4     82.188
+bb_q[7]           east   output     M4     82.284
+bb_q[0]           east   output     M4     82.380
+bb_q[3]           east   output     M4     82.476
+bb_i[15]          east   output     M4     82.572
+bb_q[6]           east   output     M4     82.860
+bb_clk            east   output     M4     89.484
+scan_out[0]       south  output     M5     5.004
+scan_in[0]        south  input      M5     5.100
+scan_out[3]       south  output     M5     76.332
+scan_out[1]       south  output     M5     76.428
+scan_en           south  input      M5     76.524
+scan_in[1]        south  input      M5     76.620
+scan_in[3]        south  input      M5     76.716
+scan_mode         south  input      M5     102.252
+scan_out[2]       south  output     M5     147.564
+scan_in[2]        south  input      M5     147.660
+================  =====  =========  =====  =============
+
+Supplies and keep-out
+---------------------
+
+VDD and VSS are the M7 straps of the block's grid, 20 of each, 0.544 um wide
+at a 10.8 um pitch, from y = 1.071 to 141.489 um. VSS straps start at
+x = 3.348 um and VDD straps at x = 4.020 um. The top's grid must land on
+every strap, from M8, which is free over the block. Nothing of the block lies
+above M7.
+
+Signoff measured a static drop of 0.38% (2.68 mV at 0.7 V) inside the block
+on run 10, fed ideally at every M7 strap, against the 2.5% limit per rail.
+The drops of the levels add, so the top's grid may drop at most 2.12% down to
+the straps. The 0.38% rests on the SRAMs' stated power and is an estimate.
+
+The abstract obstructs M1 to M7 over the whole outline except the pin shapes
+and their spacing to wide metal, so top-level routing crosses the block on M8
+and M9 only. We ask for a placement keep-out of 3 um on the west and east
+sides and 1 um on the north and south sides, the halos that the block gives
+its own macros, so that the M4 pins keep room to escape. The read-back check
+routed a pin at each end of every side from the edge of a tiny top with no
+violation.
+
+Resets and start-up
+-------------------
+
+rst_mod_n resets the clk_mod family (root cluster, datapath, estimator,
+register file) and rst_ring_n the ring node. Both are asynchronous and enter
+two-flop synchronisers, with no order between them. Each reset alone leaves
+the other side running, as the interface specification states (section
+Resets). The sign-off constraints bound each from its pin to its synchroniser
+(400 ps and 1000 ps) and check no hold on them, and the timing models give
+them no arc.
+
+* rst_mod_n may be a pulse of any width. After its synchroniser releases,
+  the core reset holds for 32 more clk_mod cycles. clk_mod must run for the
+  reset to take effect, since every register but the synchronisers resets
+  synchronously.
+* After rst_mod_n, bb_valid stays low for 16 frames (512 clk_mod cycles)
+  while the pipeline flushes. The first valid sample after that is bit exact.
+* After rst_mod_n, frames to the node return NOT_READY until the register
+  file has seen the ring request low. A frame sent while rst_mod_n is low is
+  never performed.
+* A frame whose strobe falls on one of the first two clk_ring edges after
+  rst_ring_n rises is not seen and returns status 0x00.
+* The coefficient banks hold unknown words after power-up, so software loads
+  a profile before it writes run = 1, and writes the phase offset 0x200000
+  before it enables the estimator (the specification, section Estimator).
+
+Park and wake
+~~~~~~~~~~~~~
+
+CONTROL.run parks and wakes the datapath at a frame boundary. While parked,
+bb_valid stays low and bb_clk stops high after one more rising edge, and
+clk_mod keeps running because the modulators share it. The ring and the
+register file stay usable, so a coefficient load is done while parked. After
+a wake, bb_valid again stays low for 16 frames. The rules are in the
+specification (section Park and wake).
+
+Scan
+----
+
+scan_mode and scan_en must be held at 0 in functional use. In shift mode both
+are 1, every clock gate passes clk_mod (the dividers are bypassed), and
+clk_mod and clk_ring run at 100 MHz. Each port then has 4.0 ns outside in
+both directions, counted from the mean arrival at its port registers, in
+``marina_ddc_shift.sdc``. Every chain inverts its data at each SDFH flop,
+which has only an inverted output, and the parity column gives the net
+inversion from scan_in to scan_out.
+
+.. list-table:: Scan chains, run 10 (``scan_chains.txt`` of the flow results)
+   :header-rows: 1
+
+   * - chain
+     - clock in shift
+     - ports
+     - flops
+     - parity
+   * - 0
+     - clk_mod
+     - scan_in[0], scan_out[0]
+     - 2,141
+     - odd
+   * - 1
+     - clk_mod
+     - scan_in[1], scan_out[1]
+     - 2,142
+     - even
+   * - 2
+     - clk_mod
+     - scan_in[2], scan_out[2]
+     - 2,142
+     - even
+   * - 3
+     - clk_ring
+     - scan_in[3], scan_out[3]
+     - 62
+     - even
+
+``scripts/scan_shift_sim.py`` shifted through all four chains on the routed
+netlist of run 10. Note that scan_out[2:0] are not constant in functional
+mode in run 10, since chains 0 to 2 end on datapath registers. They must not
+be used as functional signals until the stitch gates them with scan_mode.
+
+Timing models
+-------------
+
+The Liberty views come from OpenROAD's ``write_timing_model``, one corner in
+a session and without driving cells. We compared each with the flat run in
+``scripts/views_check.sh``: the model inside a wrapper, timed in sta against
+the standalone SDC with its internal references replaced by their measured
+arrivals, against the routed database with signoff's parasitics at the same
+corner. Without derates on either side, setup and hold at the inputs agreed
+within 2 ps and the latest arrival at the outputs within 7 ps, except
+scan_out[3] (12 ps at SS). An integrator must allow for these limits of the
+models:
+
+* The arcs are nominal. ``write_timing_model`` leaves the SDC's derates out,
+  so the block's on-chip variation must be applied at the top, for example
+  5% early and late on the instance. Even then the input setup and hold
+  arcs stay optimistic, by up to 26 ps on mod_data at SS and 14 ps at FF,
+  and by up to 32 ps on scan_in in shift.
+* Each arc holds the delay of the slowest path. The earliest arrival at the
+  east pins is up to 19 ps (SS) and 12 ps (FF) earlier than the model says,
+  and 3 ps at ring_out, so hold there reads that much better from the model
+  than from flat timing.
+* scan_out[3] has a long wire inside, which the model sees as capacitance.
+  Its clock-to-output is 12 ps short at SS.
+* bb_i, bb_q and bb_valid are related to clk_mod, since the quarter-rate
+  clock that launches them is inside. A top-level timer needs
+  ``set_multicycle_path -setup -start 3`` and ``-hold -start 3`` from clk_mod
+  to bb_clk on these pins. They then check setup from a quarter-rate edge to
+  the bb_clk edge three periods later and hold against the bb_clk edge one
+  period before it, the edges that the flat run checks with the real
+  launching clock. bb_clk is a generated clock on its pin (clk_mod edges 7,
+  11 and 15) in the func models.
+* In func, scan_in[2:0] are related to clk_mod, though a divided clock
+  captures them inside. They are static in functional use.
+
+Where hold margin at the west and north pins is small (mod_data hold slack
+27 ps at FF in run 10), the top should be timed flat, with the netlist, SPEF
+and SDC views.
+
+Estimates
+---------
+
+The SRAM macros have only typical timing views and stated power. These
+figures rest on them and are estimates:
+
+* every path through an SRAM and the clock arrival at the SRAM clock pins,
+  timed with the 10% derate on the macros;
+* the power of the block (run 10: 30.79 mW at TT on signoff's workload, of
+  which 26.84 mW are the macros' stated figures);
+* the static drop of 0.38%.
+
+The port paths of the read-back comparison start or end at registers, and
+none of them passes through an SRAM.
+
+Power
+-----
+
+**Gap: power table.** The idle and full-load power figures come from the
+idle run and the sustained workload and are not in this version.
