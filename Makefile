@@ -19,59 +19,88 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 # Thread counts are pinned, since the tools repeat a result exactly only at a
 # fixed count: four up to placement (as in CI), eight from the clock tree on,
 # where detailed routing takes most of the time
+CORES = synth=4 floorplan=4 place=4 cts=8 route=8 finish=8
 ORFS4 = $(ORFS) NUM_CORES=4
-ORFS8 = $(ORFS) NUM_CORES=8
 
-.PHONY: synth floorplan place cts route final check-floorplan place-image final-image signoff measure
+# FLOW STAGES
+
+# ORFS redoes a step by file dates, of the Verilog, the SDC, the previous
+# result and a few scripts, and most hook scripts and all settings go
+# untracked. So each stage is stamped with a hash of its inputs instead. A
+# changed stamp cleans that stage and every later one before ORFS runs. An
+# unchanged one keeps the results and touches them in order, so that ORFS
+# leaves them alone after a fresh checkout too.
+STAGE = $(PYTHON_EXE) scripts/stage_stamp.py --project $(CURDIR) --cores "$(CORES)"
+
+.PHONY: synth floorplan place global-place cts route final stale clean-stale
 
 synth:
-	$(ORFS4) synth
+	$(STAGE) synth -- $(ORFS)
 
 floorplan:
-	$(ORFS4) floorplan
+	$(STAGE) floorplan -- $(ORFS)
 
 place:
-	$(ORFS4) place
+	$(STAGE) place -- $(ORFS)
+
+# CI stops after global placement, where the scan chains are stitched
+global-place:
+	$(STAGE) place --goal 3_3_place_gp -- $(ORFS)
 
 cts: place
-	$(ORFS8) cts
+	$(STAGE) cts -- $(ORFS)
 
 route: cts
-	$(ORFS8) route
+	$(STAGE) route -- $(ORFS)
 
 final: route
-	$(ORFS8) finish
+	$(STAGE) finish -- $(ORFS)
 
-check-floorplan: place
-	$(OPENROAD) -no_splash -python scripts/check_floorplan.py \
-		--synth $(RESULTS)/1_synth.odb --placed $(RESULTS)/3_place.odb --config flow/config.mk
+# Which stages are current, and which would be rebuilt and why
+stale:
+	$(STAGE) finish --report -- $(ORFS)
+
+clean-stale:
+	$(STAGE) finish --no-run -- $(ORFS)
+
+# CHECKS AFTER GLOBAL PLACEMENT
+
+.PHONY: check-floorplan early
+
+check-floorplan: global-place
+	$(OPENROAD) -no_splash -exit -threads 4 -python scripts/check_floorplan.py \
+		--synth $(RESULTS)/1_synth.odb --placed $(RESULTS)/3_3_place_gp.odb --config flow/config.mk
+
+EARLY_OUT = build/signoff/marina_ddc.early
+
+early: global-place
+	signoff run signoff/marina_ddc.toml --early $(patsubst $(CURDIR)/%,%,$(RESULTS))/3_3_place_gp.odb \
+		-j 4 --out $(EARLY_OUT)
+
+# LAYOUT PICTURES
+
+.PHONY: place-image final-image
+
+IMAGE_VIEWS = --lef $(KIT)/lef/asap7_tech_1x_201209.lef \
+	      $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	      $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	      $(KIT)/lef/fakeregfile_32x46.lef \
+	      $(KIT)/lef/fakeram7_128x64.lef \
+	      $(KIT)/lef/fakeram_256x64.lef \
+	--technology $(KIT)/KLayout/asap7.lyt --layers $(KIT)/KLayout/asap7.lyp
 
 place-image: place
 	$(ORFS4) 3_place.odb.def
-	$(PYTHON_EXE) flow/layout_image.py --def $(RESULTS)/3_place.odb.def \
-		--lef $(KIT)/lef/asap7_tech_1x_201209.lef \
-		      $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-		      $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-		      $(KIT)/lef/fakeregfile_32x46.lef \
-		      $(KIT)/lef/fakeram7_128x64.lef \
-		      $(KIT)/lef/fakeram_256x64.lef \
-		--technology $(KIT)/KLayout/asap7.lyt --layers $(KIT)/KLayout/asap7.lyp \
+	$(PYTHON_EXE) flow/layout_image.py --def $(RESULTS)/3_place.odb.def $(IMAGE_VIEWS) \
 		--png runs/marina_ddc_placed.png
 
 final-image: final
-	$(PYTHON_EXE) flow/layout_image.py --def $(RESULTS)/6_final.def \
-		--lef $(KIT)/lef/asap7_tech_1x_201209.lef \
-		      $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-		      $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-		      $(KIT)/lef/fakeregfile_32x46.lef \
-		      $(KIT)/lef/fakeram7_128x64.lef \
-		      $(KIT)/lef/fakeram_256x64.lef \
-		--technology $(KIT)/KLayout/asap7.lyt --layers $(KIT)/KLayout/asap7.lyp \
+	$(PYTHON_EXE) flow/layout_image.py --def $(RESULTS)/6_final.def $(IMAGE_VIEWS) \
 		--png runs/marina_ddc_final.png
 
 # MODEL AND VECTORS
 
-.PHONY: vectors model-test four-state scan-shift early function ci
+.PHONY: vectors model-test four-state scan-shift function ci
 
 vectors:
 	$(PYTHON_EXE) model/make_vectors.py
@@ -89,24 +118,40 @@ scan-shift:
 
 # SIGNOFF GROUPS
 
-function:
-	signoff run signoff/marina_ddc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+FUNCTION_OUT = build/signoff/function
 
-early: place
-	signoff run signoff/marina_ddc.toml --early $(RESULTS)/3_place.odb
+function:
+	signoff run signoff/marina_ddc.toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
 
 # SIGN-OFF OF THE FINISHED LAYOUT
 
-# The whole sign-off run, then the project's checks of what it does not
-# measure, which read its extracted parasitics. Both run when the first fails.
-SIGNOFF_OUT  = build/signoff/marina_ddc
-SIGNOFF_ARGS =
+.PHONY: signoff measure views
 
-signoff: final
+SIGNOFF_OUT      = build/signoff/marina_ddc
+SIGNOFF_ARGS     =
+VIEWS_OUT        = build/views/out
+VIEWS_PARASITICS = build/signoff/marina_ddc.parasitics
+
+# The views need signoff's extraction, and they must exist before the whole
+# run, whose rebuilt check compares them with the committed ones. So a run of
+# the extraction alone comes first.
+views: final
 	signoff run signoff/marina_ddc.toml -D results=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
-		--out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
+		--only parasitics -j 2 --out $(VIEWS_PARASITICS)
+	bash scripts/views.sh $(RESULTS) $(VIEWS_PARASITICS) $(VIEWS_OUT)
+
+# The views, the whole sign-off run, then the project's checks of what it
+# does not measure, which read its extracted parasitics and its power, beside
+# the read-back of the views. Each runs when an earlier one fails, and each
+# failure fails the target.
+signoff: final
+	$(MAKE) --no-print-directory views; \
 	status=$$?; \
-	bash scripts/measure.sh $(RESULTS) $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/marina_ddc.toml -D results=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
+		-D views=$(VIEWS_OUT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	bash scripts/measure.sh $(RESULTS) $(SIGNOFF_OUT) & measure=$$!; \
+	bash scripts/views_check.sh $(VIEWS_OUT) $(RESULTS) $(SIGNOFF_OUT) build/views/check || status=1; \
+	wait $$measure || status=1; \
 	exit $$status
 
 measure:

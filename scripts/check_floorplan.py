@@ -4,6 +4,7 @@ import re
 import sys
 
 import odb
+from openroad import Design, Tech
 
 UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.02
@@ -15,6 +16,12 @@ WEST_FACING = {"R0", "MX"}
 MINIMUM_HALO_X = 2.0   # room for the M4 pin escape
 MINIMUM_HALO_Y = 1.0
 MAXIMUM_FANOUT = 32
+SUPPLIES = ("VDD", "VSS")
+
+# Chains 0 to 2 hold the clk_mod family and chain 3 the ring node
+CHAIN_CLOCKS = {0: "clk_mod", 1: "clk_mod", 2: "clk_mod", 3: "clk_ring"}
+SCAN_FLOP = re.compile(r"^SDFH")
+PASS_THROUGH = re.compile(r"^(BUF|HB)")
 
 # Regions as fractions of the core width, west to east, with their density limits
 REGIONS = [
@@ -52,6 +59,14 @@ def load(path):
     odb.read_db(db, path)
     block = db.getChip().getBlock()
     return db, block
+
+
+# The database lives as long as its Tech object, so both are kept
+def load_design(path):
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(path)
+    return tech, design
 
 
 def microns(block, value):
@@ -163,7 +178,7 @@ def connected_centre(block, inst):
     return sum(centres) / len(centres) if centres else None
 
 
-def check_macros(block, core, halo_x, halo_y):
+def check_macros(block, core, halo_x, halo_y, legalized):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     print(f"{len(macros)} macros")
     keep_outs = []
@@ -197,6 +212,16 @@ def check_macros(block, core, halo_x, halo_y):
                        box(block, block.findInst(other).getBBox())) > 0:
                 fail(f"macros {name} and {other} overlap")
 
+    # Rows are cut around each keep-out, so no cell can be legalized into one.
+    # Before legalization the cells themselves are judged by nothing else.
+    for row in block.getRows():
+        shape = box(block, row.getBBox())
+        for name, area in keep_outs:
+            if overlap(shape, area) > 1e-6:
+                fail(f"row {row.getName()} enters the keep-out of {name}")
+                break
+    if not legalized:
+        return keep_outs
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
@@ -227,23 +252,149 @@ def report_density(block, core, keep_outs):
             fail(f"{region} region density {100 * density:.1f}% above {100 * limit:.0f}%")
 
 
+def check_supplies(design):
+    # Standard cells reach the rails only once legalized, so the grid is judged
+    # with the fixed instances alone (macros and taps)
+    for net in SUPPLIES:
+        result = design.evalTclString(f"check_power_grid -floorplanning -net {net}")
+        if result.strip() != "1":
+            fail(f"supply {net} is not connected in one piece ({result.strip()})")
+        else:
+            print(f"supply {net} connected")
+
+
+def driver_port(net, through):
+    """The input port that drives the net through cells whose masters match."""
+    seen = set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        driver = net.getFirstOutput()
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        pin = next((pin for pattern, pin in through if pattern.match(master)), None)
+        if pin is None:
+            return None
+        net = inst.findITerm(pin).getNet()
+    return None
+
+
+def next_scan_inputs(net):
+    """Scan inputs that the net reaches directly or through buffers."""
+    found = []
+    nets = [net]
+    seen = set()
+    while nets:
+        net = nets.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            if iterm.getIoType() != "INPUT":
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if SCAN_FLOP.match(master) and iterm.getMTerm().getName() == "SI":
+                found.append(inst)
+            elif PASS_THROUGH.match(master):
+                nets.append(inst.findITerm("Y").getNet())
+    return found
+
+
+def feeds_port(net, port, depth=4):
+    """True when the port is driven from the net within a few gates."""
+    frontier = [port.getNet()]
+    for _ in range(depth):
+        if any(candidate is not None and candidate.getId() == net.getId() for candidate in frontier):
+            return True
+        inputs = []
+        for candidate in frontier:
+            driver = candidate.getFirstOutput() if candidate is not None else None
+            if driver is None or driver.getInst().getMaster().isSequential():
+                continue
+            inputs += [iterm.getNet() for iterm in driver.getInst().getITerms()
+                       if iterm.getIoType() == "INPUT" and iterm.getNet() is not None]
+        frontier = inputs
+    return any(candidate is not None and candidate.getId() == net.getId() for candidate in frontier)
+
+
+def check_chains(block):
+    clock_path = [(re.compile(r"^ICG"), "CLK"), (re.compile(r"^BUF"), "A")]
+    enable_path = [(re.compile(r"^BUF"), "A")]
+    flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
+    chained = set()
+    for chain, clock in CHAIN_CLOCKS.items():
+        scan_in = block.findBTerm(f"scan_in[{chain}]")
+        scan_out = block.findBTerm(f"scan_out[{chain}]")
+        if scan_in is None or scan_out is None or scan_in.getNet() is None or scan_out.getNet() is None:
+            fail(f"chain {chain} has no connected scan_in or scan_out port")
+            continue
+        net = scan_in.getNet()
+        length = 0
+        wrong_clock = 0
+        while True:
+            following = next_scan_inputs(net)
+            if not following:
+                break
+            if len(following) > 1:
+                fail(f"chain {chain} forks after {length} flops")
+                break
+            inst = following[0]
+            if inst.getId() in chained:
+                fail(f"chain {chain} reaches {inst.getName()} a second time")
+                break
+            chained.add(inst.getId())
+            length += 1
+            if driver_port(inst.findITerm("CLK").getNet(), clock_path) != clock:
+                wrong_clock += 1
+            net = inst.findITerm("QN").getNet()
+            if net is None:
+                fail(f"chain {chain} ends on {inst.getName()}, whose QN is open")
+                break
+        print(f"chain {chain}: {length} flops from scan_in[{chain}]")
+        if length == 0:
+            fail(f"chain {chain} is empty")
+        elif net is not None and not feeds_port(net, scan_out):
+            fail(f"chain {chain} does not reach scan_out[{chain}]")
+        if wrong_clock:
+            fail(f"chain {chain} holds {wrong_clock} flops not clocked from {clock}")
+
+    unchained = [inst.getName() for inst in flops if inst.getId() not in chained]
+    print(f"{len(flops)} scan flops, {len(chained)} on the chains")
+    if unchained:
+        fail(f"{len(unchained)} scan flops are on no chain, for example {unchained[0]}")
+    unenabled = [inst.getName() for inst in flops
+                 if driver_port(inst.findITerm("SE").getNet(), enable_path) != "scan_en"]
+    if unenabled:
+        fail(f"{len(unenabled)} scan flops are not enabled from scan_en, for example {unenabled[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synth", required=True, help="synthesized database")
-    parser.add_argument("--placed", required=True, help="placed database")
+    parser.add_argument("--placed", required=True, help="placed database, from global placement on")
+    parser.add_argument("--legalized", action="store_true", help="the cells are legalized, so each is held to the keep-outs")
     parser.add_argument("--config", required=True, help="flow settings")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
     synth_db, synth_block = load(arguments.synth)
-    db, block = load(arguments.placed)
+    tech, design = load_design(arguments.placed)
+    db = tech.getDB()
+    block = design.getBlock()
 
     core = check_outline(synth_block, block)
     halo_x, halo_y = check_settings(settings)
     check_layers(db, block)
     check_pins(block)
-    keep_outs = check_macros(block, core, halo_x, halo_y)
+    keep_outs = check_macros(block, core, halo_x, halo_y, arguments.legalized)
     report_density(block, core, keep_outs)
+    check_supplies(design)
+    check_chains(block)
 
     if failures:
         print(f"FLOORPLAN CHECK FAILED: {len(failures)} problems")

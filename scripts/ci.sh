@@ -2,28 +2,46 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-RESULTS=build/flow/results/asap7/marina_ddc/base
 passed=0
 failed=0
 mkdir -p build/ci
 
+elapsed() {
+    local seconds=$((SECONDS - $1))
+    printf '%d:%02d' $((seconds / 60)) $((seconds % 60))
+}
+
 step() {
     local name=$1
     shift
+    local start=$SECONDS
     echo "== $name"
     if "$@"; then
         passed=$((passed + 1))
-        echo "-- $name passed"
-    else
-        failed=$((failed + 1))
-        echo "-- $name FAILED"
+        echo "-- $name passed in $(elapsed "$start")"
+        return 0
     fi
+    failed=$((failed + 1))
+    echo "-- $name FAILED in $(elapsed "$start")"
+    return 1
+}
+
+skip() {
+    failed=$((failed + 1))
+    echo "-- $1 FAILED, not run after a failed flow"
 }
 
 # FUNCTION CHECKS, BESIDE THE FLOW
 
-signoff run signoff/marina_ddc.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff/ci_function > build/ci/function.log 2>&1 &
+# Three cores while synthesis runs on one, so the trial stays on four
+(
+    start=$SECONDS
+    signoff run signoff/marina_ddc.toml --only lock,design,bench,coverage,mutants -j 3 \
+        --out build/signoff/ci_function
+    status=$?
+    echo "function checks took $(elapsed "$start") beside the flow"
+    exit $status
+) > build/ci/function.log 2>&1 &
 function_job=$!
 
 # MODEL AND OWN SIMULATIONS
@@ -31,11 +49,17 @@ function_job=$!
 step model-test make --no-print-directory model-test
 step four-state make --no-print-directory four-state
 
-# FLOW THROUGH PLACEMENT
+# FLOW THROUGH GLOBAL PLACEMENT
 
-step place make --no-print-directory place
-step check-floorplan make --no-print-directory check-floorplan
-step early signoff run signoff/marina_ddc.toml --early "$RESULTS/3_place.odb" --out build/signoff/ci_early
+# The checks would start the failed flow again, so they count as failed
+# without running
+if step global-place make --no-print-directory global-place; then
+    step check-floorplan make --no-print-directory check-floorplan
+    step early make --no-print-directory early EARLY_OUT=build/signoff/ci_early
+else
+    skip check-floorplan
+    skip early
+fi
 
 # FUNCTION RESULT
 
@@ -47,5 +71,5 @@ wait_for_function() {
 }
 step function wait_for_function
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $(elapsed 0)"
 [ "$failed" -eq 0 ]

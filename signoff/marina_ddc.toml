@@ -5,6 +5,7 @@ patience = 4
 # The flow's results folder; -D results=... judges another work area
 [vars]
 results = "build/flow/results/asap7/marina_ddc/base"
+views = "build/views/out"
 
 [files]
 synth = "$results/1_2_yosys.v"
