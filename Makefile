@@ -79,7 +79,7 @@ early: global-place
 
 # LAYOUT PICTURES
 
-.PHONY: place-image final-image
+.PHONY: place-image unit-image final-image
 
 IMAGE_VIEWS = --lef $(KIT)/lef/asap7_tech_1x_201209.lef \
 	      $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -93,6 +93,10 @@ place-image: place
 	$(ORFS4) 3_place.odb.def
 	$(PYTHON_EXE) flow/layout_image.py --def $(RESULTS)/3_place.odb.def $(IMAGE_VIEWS) \
 		--png runs/marina_ddc_placed.png
+
+unit-image: place
+	$(OPENROAD) -no_splash -exit -python flow/unit_image.py $(RESULTS)/3_place.odb \
+		runs/marina_ddc_units.png --label "$(notdir $(WORK_HOME)), 3_place.odb"
 
 final-image: final
 	$(PYTHON_EXE) flow/layout_image.py --def $(RESULTS)/6_final.def $(IMAGE_VIEWS) \

@@ -33,7 +33,7 @@ ring_out_strobe   north  out        1      clk_ring              output delay 4.
 scan_mode         south  in         1      static                0 in function, 1 in scan
 scan_en           south  in         1      shift                 0 in function
 scan_in           south  in         4      clk_mod, clk_ring     one bit per chain, in shift
-scan_out          south  out        4      clk_mod, clk_ring     one bit per chain, in shift
+scan_out          south  out        4      clk_mod, clk_ring     one bit per chain, 0 in function
 ================  =====  =========  =====  ====================  =================================
 
 mod_data carries channel A's even and odd sample in bits [3:0] and [7:4] and

@@ -403,14 +403,18 @@ Each check was seen to fail on the bad input in the table.
      - ``die aspect ratio 1.640 is off the target of 1.5``, then
        ``FAIL utilization and outline``
    * - clock skew and insertion delay
-     - 80 ps within each branch and at crossing flops, 350 ps full rate and
-       420 ps divided, at SS and FF
+     - 80 ps within each branch, over clk_mod in functional mode and over
+       the clk_mod family in shift mode, and at crossing flops; 350 ps on
+       clk_mod and 420 ps divided, at SS and FF
      - ``scripts/clock_skew.sh 6_final.odb SPEF``
      - the trial database with the leaf buffer of delay bank 0's read clock
-       (BUFx12) swapped for HB4xp67
+       (BUFx12) swapped for HB4xp67; run 10's database, whose free root
+       registers came 51 to 72 ps after the branches
      - quarter-rate skew 657.4 ps at SS and 290.5 ps at FF, and
        ``FAIL clock skew at the fast corner: 3 misses against 80.0 ps of
-       skew and 350.0 and 420.0 ps of insertion delay``
+       skew and 350.0 and 420.0 ps of insertion delay``; on run 10 107.7 ps
+       over clk_mod and 119.2 ps over the family at SS, and ``FAIL clock
+       skew at the slow corner: 3 misses``
    * - scan shift
      - every bit of every chain comes out as shifted in
      - ``python3 scripts/scan_shift_sim.py --netlist 6_final.v --chains

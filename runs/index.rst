@@ -119,6 +119,38 @@ hold slack. Placed figures use ideal clocks.
      - 0 (signoff drc)
      - 57.9% utilization
 
+   * - 11
+     - run 10's synthesis and floorplan, placed again with scan_out gated;
+       scan chains ordered by clock leaf after the tree
+     - clock tree and repair
+     - +80 (flow, after the tree)
+     - 0
+     - +10 (flow)
+     - not routed
+     - not routed
+     - 4,700 hold buffers after the tree
+
+   * - 11b
+     - run 11's placement, shallower trees (clusters of 24 within 60 um,
+       BUFx16f, BUFx24 root)
+     - clock tree and repair; global route as 11c and 11d
+     - +80 (flow, after the tree)
+     - 0
+     - +10 (flow)
+     - 0 (11c); 11d with clock nets on M4 to M7 came out the same
+     - not routed
+     - 4,590 hold buffers after the tree
+
+   * - 12
+     - run 11b's tree with the free chains corrected after repair
+     - clock tree; routed as a preview
+     - +80 (flow, after the tree)
+     - 0
+     - +15 (flow)
+     - see run 13
+     - see run 13
+     - 4,608 hold buffers after the tree
+
 Records:
 
 * ``01_first_synthesis.rst``
@@ -130,3 +162,6 @@ Records:
 * ``07_route_to_gds.rst``
 * ``08_main_flow_signoff.rst``
 * ``10_signoff_pass.rst`` (run 09 is described there)
+* ``11_clock_tree_attempts.rst`` (runs 11, 11b to 11d and 12, and what run
+  10's clock figures meant)
+* ``12_stage_stamps_and_ci.rst`` (stage stamps and CI, no flow run)
