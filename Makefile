@@ -4,6 +4,7 @@ OPENROAD   ?= openroad
 
 WORK_HOME ?= $(CURDIR)/build/flow
 RESULTS   := $(WORK_HOME)/results/asap7/marina_ddc/base
+FINAL     := $(WORK_HOME)/results/asap7/marina_ddc/eco
 KIT       := $(FLOW_HOME)/platforms/asap7
 
 # The platform assigns DONT_USE_CELLS itself, so the list goes on the command
@@ -32,7 +33,7 @@ ORFS4 = $(ORFS) NUM_CORES=4
 # leaves them alone after a fresh checkout too.
 STAGE = $(PYTHON_EXE) scripts/stage_stamp.py --project $(CURDIR) --cores "$(CORES)"
 
-.PHONY: synth floorplan place global-place cts route final stale clean-stale
+.PHONY: synth floorplan place global-place cts route final eco stale clean-stale
 
 synth:
 	$(STAGE) synth -- $(ORFS)
@@ -57,6 +58,11 @@ final: route
 	$(STAGE) finish -- $(ORFS)
 
 # Which stages are current, and which would be rebuilt and why
+# The routed database gets its last repairs by ECO (flow/eco/repair.tcl) in a flow
+# variant of its own, which ORFS then fills and finishes
+eco: final
+	bash flow/eco/eco.sh $(WORK_HOME) $(ORFS) NUM_CORES=8
+
 stale:
 	$(STAGE) finish --report -- $(ORFS)
 
@@ -98,8 +104,8 @@ unit-image: place
 	$(OPENROAD) -no_splash -exit -python flow/unit_image.py $(RESULTS)/3_place.odb \
 		runs/marina_ddc_units.png --label "$(notdir $(WORK_HOME)), 3_place.odb"
 
-final-image: final
-	$(PYTHON_EXE) flow/layout_image.py --def $(RESULTS)/6_final.def $(IMAGE_VIEWS) \
+final-image: eco
+	$(PYTHON_EXE) flow/layout_image.py --def $(FINAL)/6_final.def $(IMAGE_VIEWS) \
 		--png runs/marina_ddc_final.png
 
 # MODEL AND VECTORS
@@ -139,27 +145,27 @@ VIEWS_PARASITICS = build/signoff/marina_ddc.parasitics
 # The views need signoff's extraction, and they must exist before the whole
 # run, whose rebuilt check compares them with the committed ones. So a run of
 # the extraction alone comes first.
-views: final
-	signoff run signoff/marina_ddc.toml -D results=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
+views: eco
+	signoff run signoff/marina_ddc.toml -D results=$(patsubst $(CURDIR)/%,%,$(FINAL)) \
 		--only parasitics -j 2 --out $(VIEWS_PARASITICS)
-	bash scripts/views.sh $(RESULTS) $(VIEWS_PARASITICS) $(VIEWS_OUT)
+	bash scripts/views.sh $(FINAL) $(VIEWS_PARASITICS) $(VIEWS_OUT)
 
 # The views, the whole sign-off run, then the project's checks of what it
 # does not measure, which read its extracted parasitics and its power, beside
 # the read-back of the views. Each runs when an earlier one fails, and each
 # failure fails the target.
-signoff: final
+signoff: eco
 	$(MAKE) --no-print-directory views; \
 	status=$$?; \
-	signoff run signoff/marina_ddc.toml -D results=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
+	signoff run signoff/marina_ddc.toml -D results=$(patsubst $(CURDIR)/%,%,$(FINAL)) \
 		-D views=$(VIEWS_OUT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	bash scripts/measure.sh $(RESULTS) $(SIGNOFF_OUT) & measure=$$!; \
-	bash scripts/views_check.sh $(VIEWS_OUT) $(RESULTS) $(SIGNOFF_OUT) build/views/check || status=1; \
+	bash scripts/measure.sh $(FINAL) $(SIGNOFF_OUT) & measure=$$!; \
+	bash scripts/views_check.sh $(VIEWS_OUT) $(FINAL) $(SIGNOFF_OUT) build/views/check || status=1; \
 	wait $$measure || status=1; \
 	exit $$status
 
 measure:
-	bash scripts/measure.sh $(RESULTS) $(SIGNOFF_OUT)
+	bash scripts/measure.sh $(FINAL) $(SIGNOFF_OUT)
 
 # CONTINUOUS INTEGRATION
 

@@ -330,7 +330,7 @@ both directions, counted from the mean arrival at its port registers, in
 which has only an inverted output, and the parity column gives the net
 inversion from scan_in to scan_out.
 
-.. list-table:: Scan chains, run 10 (``scan_chains.txt`` of the flow results)
+.. list-table:: Scan chains (``scan_chains.txt`` of the flow results)
    :header-rows: 1
 
    * - chain
@@ -359,10 +359,10 @@ inversion from scan_in to scan_out.
      - 62
      - even
 
-``scripts/scan_shift_sim.py`` shifted through all four chains on the routed
-netlist of run 10. Note that scan_out[2:0] are not constant in functional
-mode in run 10, since chains 0 to 2 end on datapath registers. They must not
-be used as functional signals until the stitch gates them with scan_mode.
+Each chain ends on an AND gate with scan_mode and a buffer at its port, so
+every scan_out is 0 in functional mode. After the clock tree, each chain is
+ordered leaf by leaf (``flow/scan_reorder.tcl``), and ``scan_chains.txt``
+lists the order that the routed netlist has.
 
 Timing models
 -------------

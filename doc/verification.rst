@@ -368,10 +368,12 @@ Own checks on the layout
 
 The targets that signoff does not measure are held by the project's own
 scripts, which read the final database of a flow run. ``scripts/measure.sh``
-runs all six on one results folder (``build/flow/results/asap7/marina_ddc/base``
-unless another is given). Parasitics come from signoff's extraction when its
-out folder is given as the second argument (``OUT/parasitics/SS.spef``,
-``TT.spef`` and ``FF.spef``), and otherwise from the flow's ``6_final.spef``.
+runs all six on one results folder (``make signoff`` gives it the ECO
+variant, ``build/flow/results/asap7/marina_ddc/eco``). Parasitics come from
+signoff's extraction when its out folder is given as the second argument
+(``OUT/parasitics/SS.spef``, ``TT.spef`` and ``FF.spef``), and otherwise from
+the flow's ``6_final.spef``. The idle power ratio needs that folder, since it
+takes the full-load figure from signoff's report.
 The script prints one verdict line per check and ``N passed, N failed``, and
 exits nonzero when a check failed or could not run. ``MEASURE_WORK`` sets the
 folder for its logs and builds (default ``build/measure``).

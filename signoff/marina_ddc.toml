@@ -4,7 +4,7 @@ patience = 4
 
 # The flow's results folder; -D results=... judges another work area
 [vars]
-results = "build/flow/results/asap7/marina_ddc/base"
+results = "build/flow/results/asap7/marina_ddc/eco"
 views = "build/views/out"
 
 [files]
