@@ -63,21 +63,26 @@ grep -q '^PASS abstract' "$work/abstract.log" || abstract=1
 # TIMING MODELS AGAINST THE FLAT RUN
 
 # A few ports of each clock, both directions
-ports_func="mod_data[0] mod_data[15] scan_in[0] scan_out[0] ring_in_data[0] ring_in_strobe
-            scan_in[3] ring_out_data[0] ring_out_strobe scan_out[3] bb_i[0] bb_i[15] bb_q[0] bb_valid"
+ports_func="mod_data[0] mod_data[15] scan_in[0] ring_in_data[0] ring_in_strobe
+            scan_in[3] ring_out_data[0] ring_out_strobe bb_i[0] bb_i[15] bb_q[0] bb_valid"
 ports_shift="mod_data[0] scan_in[0] scan_in[2] scan_out[1] bb_clk bb_i[0] bb_valid
              ring_in_data[0] ring_in_strobe scan_in[3] ring_out_data[0] scan_out[3]"
 clocks_func=bb_clk
 clocks_shift=
+# Ports that a mode holds constant: scan_out is gated by scan_mode, so it is
+# 0 in func and no path may reach it there
+constants_func="scan_out[0] scan_out[1] scan_out[2] scan_out[3]"
+constants_shift=${VIEWS_CONSTANTS_SHIFT:-}
 
 check_mode() {
     local mode=$1
     local ports=ports_$mode
     local clocks=clocks_$mode
+    local constants=constants_$mode
     local status=0
 
     # The standalone SDC alone, on the netlist and SPEF views, in sta
-    session "$work/${mode}_sdc.log" env VIEWS_SIDE=netlist VIEWS_CORNER=SS VIEWS_PORTS= VIEWS_CLOCKS= \
+    session "$work/${mode}_sdc.log" env VIEWS_SIDE=netlist VIEWS_CORNER=SS VIEWS_PORTS= VIEWS_CLOCKS= VIEWS_CONSTANTS= \
         VIEWS_NETLIST="$views/marina_ddc.v" VIEWS_SPEF="$views/marina_ddc_SS.spef" \
         VIEWS_SDC="$views/marina_ddc_$mode.sdc" \
         sta -no_init -no_splash -exit scripts/views_check_timing.tcl || status=1
@@ -89,7 +94,7 @@ check_mode() {
     for corner in SS FF; do
         local stem=$work/${mode}_$corner
         session "$stem.flat.log" env VIEWS_SIDE=flat VIEWS_CORNER=$corner \
-            VIEWS_PORTS="${!ports}" VIEWS_CLOCKS="${!clocks}" \
+            VIEWS_PORTS="${!ports}" VIEWS_CLOCKS="${!clocks}" VIEWS_CONSTANTS="${!constants}" \
             VIEWS_DATABASE="$database" VIEWS_SPEF="$signoff_out/parasitics/$corner.spef" \
             VIEWS_SDC="$views/marina_ddc_$mode.sdc" \
             openroad -no_init -no_splash -threads 1 -exit scripts/views_check_timing.tcl || { status=1; continue; }
@@ -97,7 +102,7 @@ check_mode() {
             python3 scripts/views_check.py wrapper "$views/marina_ddc_$mode.sdc" "$stem.flat.log" \
                 "$stem.$phase.sdc" --mode $mode --phase $phase || { status=1; continue 2; }
             session "$stem.$phase.log" env VIEWS_SIDE=model VIEWS_PHASE=$phase VIEWS_CORNER=$corner \
-                VIEWS_PORTS="${!ports}" VIEWS_CLOCKS="${!clocks}" \
+                VIEWS_PORTS="${!ports}" VIEWS_CLOCKS="${!clocks}" VIEWS_CONSTANTS="${!constants}" \
                 VIEWS_LIBERTY="$views/marina_ddc_${mode}_$corner.lib" VIEWS_WRAPPER="$project/tests/cases/views_wrapper.v" \
                 VIEWS_SDC="$stem.$phase.sdc" \
                 sta -no_init -no_splash -exit scripts/views_check_timing.tcl || { status=1; continue 2; }

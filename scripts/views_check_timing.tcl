@@ -22,6 +22,26 @@ proc worst_path {port delay} {
     return $worst
 }
 
+# A port that the mode holds constant (scan_out in func, gated by scan_mode)
+# has no constrained path at all; one found fails the check. The flat run
+# judges it; the model run only reports what it finds.
+proc report_constants {phase ports judged} {
+    foreach port $ports {
+        set found 0
+        foreach delay {max min} {
+            foreach end [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 100 -endpoint_path_count 1] {
+                if {![$end is_unconstrained]} {
+                    set found 1
+                }
+            }
+        }
+        if {$found && $judged} {
+            error "$port is held constant in this mode, yet a constrained path reaches it"
+        }
+        puts "CONSTANT $phase $port [expr {$found ? {constrained} : {none}}]"
+    }
+}
+
 # An input gives its worst setup and hold slack. An output gives its latest
 # and earliest arrival, then its setup and hold slack.
 proc report_ports {phase ports} {
@@ -86,6 +106,7 @@ if {[catch {
             report_references $phase $::env(VIEWS_SDC)
             report_clock_ports $phase $::env(VIEWS_CLOCKS)
             report_ports $phase $ports
+            report_constants $phase $::env(VIEWS_CONSTANTS) 1
         }
 
         # A generated clock has its period once the search has run
@@ -120,6 +141,7 @@ if {[catch {
         read_sdc $::env(VIEWS_SDC)
         report_clock_ports $::env(VIEWS_PHASE) $::env(VIEWS_CLOCKS)
         report_ports $::env(VIEWS_PHASE) $ports
+        report_constants $::env(VIEWS_PHASE) $::env(VIEWS_CONSTANTS) 0
     } else {
         error "unknown side $side"
     }

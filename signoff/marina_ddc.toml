@@ -121,3 +121,15 @@ reason = "held in clk_mod while acknowledge is high, and taken in clk_ring only 
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
+
+# HAND-OFF VIEWS
+
+# The committed abstract and timing models equal the ones that make views
+# builds from the final database
+[[rebuilt]]
+committed = "views/marina_ddc.lef"
+built = "$views/marina_ddc.lef"
+
+[[rebuilt]]
+committed = "views/marina_ddc_*.lib"
+built = "$views/marina_ddc_*.lib"
