@@ -8,8 +8,9 @@ bb_valid with the forwarded bb_clk on the east side, the register ring passes
 along the north side, and the scan ports are on the south side. These notes
 say what a chip integrator needs to place, supply, clock and time the block.
 
-Every figure below comes from run 10, the database that signed off, unless a
-row says otherwise. They will be replaced by the final run's figures.
+Every figure below comes from run 14, the release run (runs/14_release_run.rst):
+``make signoff`` from a clean clone of commit 5a43d94, whose database signed
+off. Run 13, from the same flow inputs, gave the same sign-off figures.
 
 Hand-off views
 --------------
@@ -42,9 +43,9 @@ extraction of the same database and refuses any other.
 The standalone SDC needs no project script. It names the registers that the
 port budgets count from, so it serves the netlist view. We read it in sta on
 the netlist and SPEF views and found the sign-off worst slacks again (setup
-+102.8 ps, hold +32.8 ps at SS in func). The LEF and the four Liberty files
-of run 10 are committed in ``views/``. Three builds from run 10 gave the same
-bytes.
++118.5 ps, hold +32.5 ps at SS in func). The LEF and the four Liberty files
+built in run 13 are committed in ``views/``; run 14 built them again, and
+signoff's rebuilt check found them equal.
 
 Clocks
 ------
@@ -61,28 +62,29 @@ clock against the block's insertion delay. mod_data may change no earlier than
 the clock reaches the port registers and must settle within 310 ps after it.
 
 .. list-table:: Clock arrival at the port registers that the budgets refer to,
-   run 10, flat timing with the sign-off derates, early to late
+   run 14, flat timing with the sign-off derates, early to late
    :header-rows: 1
 
    * - clock
      - SS
      - FF
    * - clk_mod, after the clk_mod pin
-     - 300.9 to 349.3 ps
-     - 182.3 to 211.9 ps
+     - 260.3 to 303.9 ps
+     - 162.9 to 190.7 ps
    * - clk_ring, after the clk_ring pin
-     - 72.0 to 84.8 ps
-     - 44.2 to 51.7 ps
+     - 72.0 to 86.5 ps
+     - 46.1 to 55.1 ps
 
-**Gap: insertion delay per branch.** The branch insertion delays are being
-reworked, and the final figures are not in this version. The table gives run
-10's figures as ``scripts/clock_skew.tcl`` reported them (``make measure``,
-run 10's logs), from the clock pin to the earliest and latest sink of each
-branch. Run 10's full-rate insertion figure, 425.0 ps at SS against the
-350 ps target, is the latest of the free root registers on the ungated
-clk_mod.
+The insertion delay of each branch, from the clock pin to the earliest and
+latest sink, is given below as ``scripts/clock_skew.tcl`` reported it in run
+14 (``make measure``, signoff's parasitics, no derates). It includes the
+path from the clk_mod port through the root buffer and the branch's gate.
+The targets are 350 ps on clk_mod and 420 ps through a divider at SS: the
+full-rate branch reaches 327.2 ps and the divided branches 310.0 ps. The
+latest full-rate sink is bb_clk's register, and the latest divided sinks are
+SRAM clock pins, whose arrival rests on the macros' typical-only views.
 
-.. list-table:: Insertion delay by branch, run 10 (to be replaced)
+.. list-table:: Insertion delay by branch, run 14
    :header-rows: 1
 
    * - branch
@@ -91,28 +93,28 @@ clk_mod.
      - FF
    * - full rate (clk_mod)
      - 320
-     - 317.3 to 335.9 ps
-     - 191.4 to 204.8 ps
+     - 276.7 to 327.2 ps
+     - 170.7 to 207.7 ps
    * - half rate (clk_div2)
      - 2,652
-     - 309.9 to 346.7 ps
-     - 191.1 to 221.7 ps
+     - 257.9 to 286.8 ps
+     - 162.4 to 191.6 ps
    * - quarter rate (clk_div4)
      - 3,208
-     - 305.7 to 350.2 ps
-     - 190.0 to 221.2 ps
+     - 257.8 to 305.5 ps
+     - 164.1 to 199.3 ps
    * - control (clk_div4)
      - 238
-     - 333.7 to 359.7 ps
-     - 201.8 to 222.2 ps
+     - 292.4 to 310.0 ps
+     - 178.5 to 191.1 ps
    * - free root registers (clk_mod)
      - 22
-     - 383.1 to 425.0 ps
-     - 225.9 to 237.3 ps
+     - 297.5 to 304.2 ps
+     - 166.5 to 181.1 ps
    * - ring (clk_ring)
      - 66
-     - 76.3 to 83.5 ps
-     - 46.0 to 51.4 ps
+     - 77.1 to 85.4 ps
+     - 48.7 to 55.7 ps
 
 Forwarded clock
 ~~~~~~~~~~~~~~~
@@ -124,27 +126,28 @@ bb_valid, which change only on that edge. The receiver samples them on the
 rising edge of bb_clk, and the budget leaves it 1.78 ns for setup and 0 for
 hold at the pins.
 
-.. list-table:: East pins, run 10, flat timing with the sign-off derates
+.. list-table:: East pins, run 14, flat timing with the sign-off derates, at
+   bb_i[0], bb_i[15], bb_q[0] and bb_valid (the pins that the read-back times)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - data after the launching clk_mod edge
-     - 421 to 523 ps
-     - 246 to 300 ps
+     - 384 to 473 ps
+     - 228 to 274 ps
    * - bb_clk rise after its clk_mod edge
-     - 478 to 553 ps
-     - 275 to 318 ps
+     - 475 to 550 ps
+     - 283 to 328 ps
    * - setup slack under the 1.78 ns output delay
-     - 739 ps
-     - 756 ps
+     - 786 ps
+     - 791 ps
    * - hold slack under an output delay of 0
-     - 751 ps
-     - 809 ps
+     - 717 ps
+     - 781 ps
 
 The data therefore lead the sampling edge by about 2.6 ns at the pins and
-hold for about 0.75 ns after it. Wiring and skew between the east pins and
+hold for about 0.7 ns after it. Wiring and skew between the east pins and
 the receiver come out of these margins.
 
 Ring clock
@@ -155,13 +158,17 @@ every byte from ring_in to ring_out one clk_ring cycle later, so a chain of
 nodes is a shift register on clk_ring, and each hop is an ordinary timed path
 from one node's ring_out to the next node's ring_in. The budgets are 4.0 ns
 outside on each side, counted from the mean arrival at the ring registers.
-Inside, ring_out leaves 220 to 268 ps after the clk_ring pin at SS and 117 to
-142 ps at FF, and ring_in needs about 210 ps of setup at SS. A hop has about
+Inside, ring_out leaves 213 to 267 ps after the clk_ring pin at SS and 115 to
+143 ps at FF (ring_out_data[0] and ring_out_strobe). Against the budget's
+4.0 ns, ring_in_data[0] needs about 210 ps of setup at SS and ring_in_strobe
+about 330 ps, counted to the next edge at the clk_ring pin. A hop has about
 9 ns for wire and clock skew on setup. Hold is the tighter side. At FF,
-ring_out changes no earlier than 117 ps after the sending node's clk_ring
-pin, and ring_in must hold until about 18 ps after the receiving node's, so
-the receiving node's clk_ring may lag the sending node's by at most about
-95 ps plus the hop's wire delay. The integrator routes clk_ring along the
+ring_out changes no earlier than 115 ps after the sending node's clk_ring
+pin, and ring_in must hold until about 22 ps after the receiving node's (a
+hold slack of 24.5 ps against data that change at the registers' earliest
+clock, 46 ps after the pin), so the receiving node's clk_ring may lag the
+sending node's by at most about 93 ps plus the hop's wire delay. The
+integrator routes clk_ring along the
 chain and checks each hop flat.
 
 Pins
@@ -270,10 +277,12 @@ x = 3.348 um and VDD straps at x = 4.020 um. The top's grid must land on
 every strap, from M8, which is free over the block. Nothing of the block lies
 above M7.
 
-Signoff measured a static drop of 0.38% (2.68 mV at 0.7 V) inside the block
-on run 10, fed ideally at every M7 strap, against the 2.5% limit per rail.
-The drops of the levels add, so the top's grid may drop at most 2.12% down to
-the straps. The 0.38% rests on the SRAMs' stated power and is an estimate.
+Signoff measured a static drop of 0.63% (4.39 mV at 0.7 V) inside the block
+on run 14, fed ideally at every M7 strap, against the 2.5% limit per rail,
+with the power of the workload's full-load window (run 10 gave 0.38% on the
+average over the whole workload). The drops of the levels add, so the top's
+grid may drop at most 1.87% down to the straps. The 0.63% rests on the
+SRAMs' power views and is an estimate.
 
 The abstract obstructs M1 to M7 over the whole outline except the pin shapes
 and their spacing to wide metal, so top-level routing crosses the block on M8
@@ -372,22 +381,25 @@ a session and without driving cells. We compared each with the flat run in
 ``scripts/views_check.sh``: the model inside a wrapper, timed in sta against
 the standalone SDC with its internal references replaced by their measured
 arrivals, against the routed database with signoff's parasitics at the same
-corner. Without derates on either side, setup and hold at the inputs agreed
-within 2 ps and the latest arrival at the outputs within 7 ps, except
-scan_out[3] (12 ps at SS). An integrator must allow for these limits of the
-models:
+corner. In run 14, without derates on either side, setup and hold at the
+inputs agreed within 2.6 ps and the latest arrival at the outputs within
+8.0 ps (build/views/check/comparison.rst of that run). An integrator must
+allow for these limits of the models:
 
 * The arcs are nominal. ``write_timing_model`` leaves the SDC's derates out,
   so the block's on-chip variation must be applied at the top, for example
   5% early and late on the instance. Even then the input setup and hold
-  arcs stay optimistic, by up to 26 ps on mod_data at SS and 14 ps at FF,
-  and by up to 32 ps on scan_in in shift.
+  arcs stay optimistic, by up to 24.5 ps on mod_data at SS and 13.3 ps at
+  FF, and by up to 30.4 ps on scan_in in shift.
 * Each arc holds the delay of the slowest path. The earliest arrival at the
-  east pins is up to 19 ps (SS) and 12 ps (FF) earlier than the model says,
-  and 3 ps at ring_out, so hold there reads that much better from the model
-  than from flat timing.
-* scan_out[3] has a long wire inside, which the model sees as capacitance.
-  Its clock-to-output is 12 ps short at SS.
+  east pins is up to 20.1 ps (SS) and 12.8 ps (FF) earlier than the model
+  says, and 3.8 ps at ring_out, so hold there reads that much better from
+  the model than from flat timing.
+* The models' clock-to-output is short by up to 8.0 ps at SS (scan_out[3]
+  in shift, ring_out) and 2.4 ps at FF.
+* In func, scan_out is held at 0 by scan_mode, and neither the flat run nor
+  the model has a timed path to it; the read-back checks that no path
+  reaches it.
 * bb_i, bb_q and bb_valid are related to clk_mod, since the quarter-rate
   clock that launches them is inside. A top-level timer needs
   ``set_multicycle_path -setup -start 3`` and ``-hold -start 3`` from clk_mod
@@ -400,8 +412,8 @@ models:
   captures them inside. They are static in functional use.
 
 Where hold margin at the west and north pins is small (mod_data hold slack
-27 ps at FF in run 10), the top should be timed flat, with the netlist, SPEF
-and SDC views.
+23.2 ps at FF in run 14, with the sign-off derates), the top should be timed
+flat, with the netlist, SPEF and SDC views.
 
 Estimates
 ---------
@@ -411,9 +423,11 @@ figures rest on them and are estimates:
 
 * every path through an SRAM and the clock arrival at the SRAM clock pins,
   timed with the 10% derate on the macros;
-* the power of the block (run 10: 30.79 mW at TT on signoff's workload, of
-  which 26.84 mW are the macros' stated figures);
-* the static drop of 0.38%.
+* the power of the block: macro power is the requirements' stated figure,
+  and signoff's power figure (56.57 mW at TT in run 14's full-load window)
+  also counts the macros' own power views (16.79 mW on top of the stated
+  22.0 mW);
+* the static drop of 0.63%.
 
 The port paths of the read-back comparison start or end at registers, and
 none of them passes through an SRAM.
@@ -421,5 +435,38 @@ none of them passes through an SRAM.
 Power
 -----
 
-**Gap: power table.** The idle and full-load power figures come from the
-idle run and the sustained workload and are not in this version.
+Power of run 14's database (mW), from the idle run (path parked, clk_mod
+running, ring idle) and from the sustained workload, computed by
+``scripts/power_ratio.sh`` on the routed netlist with signoff's parasitics.
+The macros' figure is the one that the requirements state for each macro
+(3 mW per 256x64, 2 mW per 128x64 and 1.5 mW per 32x46), taken as the same
+at every corner and in idle; it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - TT
+     - SS
+   * - standard cells, full load
+     - 17.78 (signoff's full-load window)
+     - 14.68 (the workload's own window)
+   * - standard cells, idle
+     - 0.264
+     - 0.877
+   * - macros, stated
+     - 22.0
+     - 22.0
+   * - full load, cells and stated macros
+     - 39.78
+     - 36.68
+   * - idle, cells and stated macros
+     - 22.26
+     - 22.88
+   * - idle share of standard-cell power (target at most 15%)
+     - 1.48%
+     - 5.98%
+
+The supply budget at the top should take the full-load figure with the
+macros' own power views as well (signoff's 56.57 mW at TT), until the SRAMs
+have characterised power.

@@ -483,8 +483,10 @@ an estimate.
 Results on the routing trial
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of the signed-off layout are in the record of run 10 in runs/.
-The figures below come from the routing trial (run 07, ``6_final.odb`` with
+The figures of the signed-off layout are in the record of run 14, the
+release run, in runs/: there ``scripts/measure.sh`` printed ``6 passed, 0
+failed``, the four-state bench and the scan shift through all four chains
+passing on the routed netlist. The figures below come from the routing trial (run 07, ``6_final.odb`` with
 its own ``6_final.spef``), not from a sign-off database. Its placement is
 older than the main flow's and its scan inputs drive no pin. The scan shift
 was therefore also run on the main flow's placed database, whose chains are

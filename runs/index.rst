@@ -151,6 +151,27 @@ hold slack. Placed figures use ideal clocks.
      - see run 13
      - 4,608 hold buffers after the tree
 
+   * - 13
+     - make signoff from a clean clone of f9d2521, ECO of 4a3d0b7 on its
+       routed database; whole sign-off run
+     - filled GDS; SIGNOFF PASS
+     - +118 (signoff, SS)
+     - 0
+     - +32.5 SS, +8.9 FF (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 13,757.8; 56.9% utilization
+
+   * - 14
+     - release run: make signoff from a clean clone of 5a43d94
+     - filled GDS, views; SIGNOFF PASS, --release PASS, project checks 6 of 6 and views read-back pass
+     - +118 (signoff, SS)
+     - 0
+     - +32.5 SS, +8.9 FF (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 13,757.8; 56.9% utilization
+
 Records:
 
 * ``01_first_synthesis.rst``
@@ -165,3 +186,5 @@ Records:
 * ``11_clock_tree_attempts.rst`` (runs 11, 11b to 11d and 12, and what run
   10's clock figures meant)
 * ``12_stage_stamps_and_ci.rst`` (stage stamps and CI, no flow run)
+* ``13_clean_checkout_signoff.rst``
+* ``14_release_run.rst``
