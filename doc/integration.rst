@@ -383,7 +383,7 @@ the standalone SDC with its internal references replaced by their measured
 arrivals, against the routed database with signoff's parasitics at the same
 corner. In run 14, without derates on either side, setup and hold at the
 inputs agreed within 2.6 ps and the latest arrival at the outputs within
-8.0 ps (build/views/check/comparison.rst of that run). An integrator must
+8.0 ps (runs/14_views_comparison.rst). An integrator must
 allow for these limits of the models:
 
 * The arcs are nominal. ``write_timing_model`` leaves the SDC's derates out,

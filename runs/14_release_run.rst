@@ -134,7 +134,8 @@ the netlist and SPEF views, gave the sign-off worst slacks (func: setup
 118.5 ps, hold 32.5 ps at SS; shift: setup 381.9 ps, hold 32.5 ps); and 18
 judged figures in each mode and corner lay within 10 ps or 1% of the period
 of the flat run. In func, scan_out[0] to scan_out[3] had no constrained path
-in the flat run nor in the model.
+in the flat run nor in the model. The whole comparison is in
+runs/14_views_comparison.rst.
 
 The held-constant rule of the read-back failed once on a bad input: run on
 run 14's views and database with ``VIEWS_CONSTANTS_SHIFT="scan_out[1]"``

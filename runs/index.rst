@@ -187,4 +187,5 @@ Records:
   10's clock figures meant)
 * ``12_stage_stamps_and_ci.rst`` (stage stamps and CI, no flow run)
 * ``13_clean_checkout_signoff.rst``
-* ``14_release_run.rst``
+* ``14_release_run.rst`` (with ``14_views_comparison.rst``, the read-back
+  of the timing models)
