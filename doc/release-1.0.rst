@@ -74,7 +74,10 @@ at SS; static IR drop 0.63%; DRC 0; 108,618 placed cells on 30,477.3 um2.
 Open items
 ----------
 
-signoff/pending is empty. Not met or not done:
+At commit 5a43d94, signoff/pending held two rows of the project's own (the
+full-rate insertion delay and the four-state simulation of the routed
+netlist); run 14 met both, and they were taken out after it, so nothing
+stands open there. Not met or not done:
 
 * CI takes about 31 minutes from a clean clone, against the 20 aimed at;
   synthesis maps the 16 identical MAC columns one by one (README).
