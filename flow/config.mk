@@ -62,6 +62,7 @@ export PDN_TCL              = $(FLOW)/power_grid.tcl
 
 # PLACEMENT
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW)/spare_cells.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW)/pin_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW)/scan_stitch.tcl
 

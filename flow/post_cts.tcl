@@ -75,6 +75,7 @@ proc branch_sinks {} {
         set iterm [sta::sta_to_db_pin $pin]
         set net [$iterm getNet]
         if {$net eq "NULL" || [[$iterm getInst] getName] in [dict values $::clock_gates]} continue
+        if {[string match spare_* [[$iterm getInst] getName]]} continue
         dict lappend sinks [branch_of $net] $pin
     }
     return $sinks

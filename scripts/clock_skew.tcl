@@ -141,9 +141,16 @@ foreach branch $branches {
 }
 set clock_buffers 0
 set unrooted {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     set inst_name [file dirname $name]
+
+    # Spare flops have their clock pins tied low
+    if {[string match spare_* $inst_name]} {
+        incr spare_flops
+        continue
+    }
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL"} {
         lappend unrooted $name
@@ -163,6 +170,7 @@ foreach pin [all_registers -clock_pins] {
 }
 
 puts "clock pins on no branch: [llength $unrooted]"
+puts "spare flops left out: $spare_flops"
 foreach name [lrange $unrooted 0 9] {
     puts "  $name"
 }

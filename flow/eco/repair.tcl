@@ -62,6 +62,7 @@ foreach chain {0 1 2 3} {
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(SDFH|DFF|ASYNC)} $master]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     set net [$clock_pin getNet]
