@@ -194,7 +194,7 @@ foreach cluster $placed_clusters {
         incr cell_count
 
         foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ne "SIGNAL"} continue
+            if {[$mterm getSigType] in {POWER GROUND}} continue
             set pin [$mterm getName]
             set iterm [$inst findITerm $pin]
             if {[$mterm getIoType] eq "OUTPUT"} {
