@@ -13,6 +13,13 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 foreach gate {u_gate_full u_gate_half u_gate_quarter u_gate_control} {
     replace_cell u_clock_root/$gate/u_icg ICGx4_ASAP7_75t_R
+}
+
+# A wider gate can now overlap its neighbour, an end cap at the cut row
+# beside the coefficient bank in one placement, and once locked it would
+# stay there. The gates are legalised first.
+detailed_placement
+foreach gate {u_gate_full u_gate_half u_gate_quarter u_gate_control} {
     [$block findInst u_clock_root/$gate/u_icg] setPlacementStatus LOCKED
 }
 
