@@ -180,8 +180,11 @@ set spare_insts {}
 set spare_nets {}
 foreach cluster $placed_clusters {
     lassign $cluster prefix x y cost
-    set tie_low  [odb::dbNet_create $block ${prefix}_tie_low]
-    set tie_high [odb::dbNet_create $block ${prefix}_tie_high]
+
+    # The nets must not take the tie cells' names, which the netlist writer
+    # would give to a wire and a cell alike
+    set tie_low  [odb::dbNet_create $block ${prefix}_low]
+    set tie_high [odb::dbNet_create $block ${prefix}_high]
     set next_x [list $x $x]
     foreach {name master_name row high} $spare_cells {
         set master [$db findMaster $master_name]
