@@ -474,6 +474,81 @@ and threshold voltage, so that placement and repair see the scan flops. Its SE
 pin goes to scan_en and its SI pin back to its own QN until the chains are
 stitched. The first stage of each synchroniser stays a plain flop.
 
+Spare cells
+~~~~~~~~~~~
+
+A late fix after the base layers are made must be possible in metal alone, so
+the layout carries spare cells from the start. They are grouped in clusters,
+and each cluster can build a small change of control logic on its own: a new
+enable or select on a register, a decoded state bit, or a polarity fix.
+
+.. list-table:: Contents of one spare cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use in a change
+     - inputs tied
+   * - DFFHQNx1_ASAP7_75t_L
+     - 1
+     - a new state bit (the kind of the synchronisers' first stages)
+     - D and CLK low
+   * - DFFASRHQNx1_ASAP7_75t_L
+     - 1
+     - a state bit with asynchronous set or clear (the kind of the reset
+       synchronisers)
+     - D and CLK low, SETN and RESETN high
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - any two-input function
+     - NAND2 high, NOR2 low
+   * - INVx1
+     - 2
+     - polarity
+     - low
+   * - BUFx2
+     - 1
+     - a split load or a short delay
+     - low
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - a 2:1 select or an enable on a register's D
+     - AOI22 high, OAI22 low
+   * - XOR2x2
+     - 1
+     - compare, parity or a conditional invert
+     - low
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - the cluster's own ties
+     -
+
+The gates are RVT, as most of the logic is, and the flops and ties LVT, as
+every register and tie of the netlist is. Every
+input goes to a tie cell of its own cluster, so every output rests at a fixed
+level, and no output is connected. The flops' clock pins are tied low, so the
+tree builder never sees them. Neither flop is a scan flop, so the scan swap,
+the stitch and the chain checks leave them out, and a flop that a change takes
+into use stays off the chains.
+
+The count follows from the distance that a change may have to bridge. A grid
+of 10 x 8 clusters over the core has a pitch of 21.05 x 17.55 um, which puts
+every point of the core within half a grid diagonal, 13.7 um, of a cluster
+centre, inside the aim of about 15 um. The 80 clusters of 14 cells make 1,120
+cells, 1.0% of the placed cells of release 1.0, with 137.6 um2 of cell area
+(1.0% of the standard-cell area).
+
+``flow/spare_cells.tcl`` places the clusters before global placement, each on
+the free pair of rows nearest its grid point. The clusters keep out of the
+rows that are cut around the macros and out of a 16 um strip west of the
+upper coefficient bank, where the placer puts the clock root cluster. Every
+spare cell is placed fixed and marked do-not-touch, and so are the tie nets,
+which keeps them out of repair, buffering and buffer removal in every later
+step. The scripts of the clock tree and the ECO repair pass over every
+instance named ``spare_*``. ``make spare-map`` lists every spare with its
+place and, for each cluster, the nearest leaf buffer of every clock branch,
+in ``views/marina_ddc_spare_map.csv``.
+
 Constraints
 -----------
 

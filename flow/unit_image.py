@@ -29,6 +29,7 @@ UNITS = [
     ("estimator, snapshots", 2, 0x9467bd, r"^u_estimator/"),
     ("ring node, register file", 3, 0xe377c2, r"^u_(ring_node|ring_reset_sync|register_file)/"),
     ("clock root cluster", 3, 0x000000, r"^u_clock_root/"),
+    ("spare cell clusters", 3, 0x00d000, r"^spare_\d+_\d+_"),
     ("clock, repair, port buffers", 3, 0xcbbf9f,
      r"^((place|hold|input|output|rebuffer|split|wire|clkload|clock_root|clock_delay_free)\d+|clkbuf_\w+|scan_out_buffer_\d+)$"),
     ("taps, end caps, fill", 3, 0xe8e8e8, r"^(TAP_|PHY_EDGE_ROW_|FILLER_)"),
@@ -36,10 +37,10 @@ UNITS = [
 ]
 UNMATCHED = len(UNITS) - 1
 
-# Neutral cells are drawn first and the clock root cluster last, because its
-# hundred cells would vanish under the datapath
+# Neutral cells are drawn first and the clock root cluster and the spares
+# last, because their few cells would vanish under the datapath
 NEUTRAL = {"clock, repair, port buffers", "taps, end caps, fill", "unmatched"}
-ON_TOP = {"clock root cluster"}
+ON_TOP = {"clock root cluster", "spare cell clusters"}
 
 # Above this share of unmatched instances the patterns no longer describe the
 # netlist and the picture would mislead, so none is written
