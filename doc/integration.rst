@@ -10,7 +10,9 @@ say what a chip integrator needs to place, supply, clock and time the block.
 
 Every figure below comes from run 14, the release run (runs/14_release_run.rst):
 ``make signoff`` from a clean clone of commit 5a43d94, whose database signed
-off. Run 13, from the same flow inputs, gave the same sign-off figures.
+off. Run 13, from the same flow inputs, gave the same sign-off figures. The
+port timing tables come from a later read-back of run 14's database and
+views.
 
 Hand-off views
 --------------
@@ -126,29 +128,13 @@ bb_valid, which change only on that edge. The receiver samples them on the
 rising edge of bb_clk, and the budget leaves it 1.78 ns for setup and 0 for
 hold at the pins.
 
-.. list-table:: East pins, run 14, flat timing with the sign-off derates, at
-   bb_i[0], bb_i[15], bb_q[0] and bb_valid (the pins that the read-back times)
-   :header-rows: 1
-
-   * - figure
-     - SS
-     - FF
-   * - data after the launching clk_mod edge
-     - 384 to 473 ps
-     - 228 to 274 ps
-   * - bb_clk rise after its clk_mod edge
-     - 475 to 550 ps
-     - 283 to 328 ps
-   * - setup slack under the 1.78 ns output delay
-     - 786 ps
-     - 791 ps
-   * - hold slack under an output delay of 0
-     - 717 ps
-     - 781 ps
-
-The data therefore lead the sampling edge by about 2.6 ns at the pins and
-hold for about 0.7 ns after it. Wiring and skew between the east pins and
-the receiver come out of these margins.
+The rows bb out and bb clock of the port timing tables below give the window
+in which the data change after the launching clk_mod edge, the window in
+which bb_clk rises after its own clk_mod edge, and the worst setup and hold
+slack of the 33 data pins under the budget. The data settle at the pins at
+least 1.78 ns plus the setup slack before the sampling edge and hold for at
+least the hold slack after it. Wiring and skew between the east pins and the
+receiver come out of these margins.
 
 Ring clock
 ~~~~~~~~~~
@@ -158,18 +144,101 @@ every byte from ring_in to ring_out one clk_ring cycle later, so a chain of
 nodes is a shift register on clk_ring, and each hop is an ordinary timed path
 from one node's ring_out to the next node's ring_in. The budgets are 4.0 ns
 outside on each side, counted from the mean arrival at the ring registers.
-Inside, ring_out leaves 213 to 267 ps after the clk_ring pin at SS and 115 to
-143 ps at FF (ring_out_data[0] and ring_out_strobe). Against the budget's
-4.0 ns, ring_in_data[0] needs about 210 ps of setup at SS and ring_in_strobe
-about 330 ps, counted to the next edge at the clk_ring pin. A hop has about
-9 ns for wire and clock skew on setup. Hold is the tighter side. At FF,
-ring_out changes no earlier than 115 ps after the sending node's clk_ring
-pin, and ring_in must hold until about 22 ps after the receiving node's (a
-hold slack of 24.5 ps against data that change at the registers' earliest
-clock, 46 ps after the pin), so the receiving node's clk_ring may lag the
-sending node's by at most about 93 ps plus the hop's wire delay. The
-integrator routes clk_ring along the
+
+The first port timing table below gives the window in which ring_out
+changes (ring out) and the window in which ring_in may change (ring in),
+both after the clk_ring edge at the node's own pin. The second table, one
+row a chain, sets one node's ring_out window against the next node's
+ring_in window:
+
+* setup room is what a hop leaves for its wire delay plus the lag of the
+  sending node's clk_ring behind the receiving node's;
+* hold room is how far the receiving node's clk_ring may lag the sending
+  node's, plus the hop's wire delay.
+
+Hold is the tighter side, at FF. The integrator routes clk_ring along the
 chain and checks each hop flat.
+
+Port timing
+-----------
+
+The read-back of the views times every signal port of the block in both
+modes at SS and FF, flat on the routed database with signoff's parasitics
+and the sign-off derates, and sets the timing models against the same
+figures. The tables below are the summary that ``scripts/views_check.sh``
+writes into its work folder (``summary.rst``, beside the per-port
+``comparison.rst``), from a run on run 14's database and hand-off views
+after release 1.0. They are pasted as written, so a later run replaces them
+whole.
+
+The ports are grouped by interface, direction and the clock of the
+registers behind them. clk_mod and clk_ring are left out as clocks,
+rst_mod_n and rst_ring_n because they carry only set_max_delay bounds, and
+scan_mode and scan_en because case analysis holds them. In func, scan_out is
+held at 0 by scan_mode and must have no timed path. Figures are in ps.
+
+* The worst setup and hold slack are under the port budgets, with the port
+  that sets them.
+* The change window of an output runs from its earliest to its latest
+  arrival at the pin after the launching edge at the clock pin. For an
+  input it runs from the earliest change at the pin that still meets hold
+  to the latest that still meets setup, and it includes the block's clock
+  uncertainty. For bb clock it is the rise of bb_clk after its clk_mod
+  edge.
+* The model - flat column gives the largest difference of a judged figure
+  without derates, which may be at most 10 ps or 1% of the clock period.
+  The derated column gives the same with the sign-off derates on the flat
+  run and on the model's instance.
+* The early arrival column gives the model's earliest output arrival less
+  the flat run's, which the read-back does not judge.
+
+.. Both tables are summary.rst from the read-back's work folder, unchanged.
+
+=====  ======  ========  ========  =====  =======================  ======================  ===============  ============  =======  =============
+mode   corner  group     clock     ports  worst setup slack        worst hold slack        change window    model - flat  derated  early arrival
+=====  ======  ========  ========  =====  =======================  ======================  ===============  ============  =======  =============
+func   SS      bb out    clk_div4  33     784.3 bb_q[14]           715.8 bb_q[7]           382.4 to 474.3   -5.0          -5.4     +20.4
+func   SS      mod in    clk_mod   16     305.6 mod_data[5]        68.5 mod_data[11]       191.7 to 919.4   +2.1          +24.5    n/a
+func   SS      ring in   clk_ring  9      5287.3 ring_in_strobe    49.3 ring_in_strobe     22.7 to 9373.8   +2.6          +21.1    n/a
+func   SS      ring out  clk_ring  9      5497.8 ring_out_data[5]  130.7 ring_out_data[0]  212.7 to 288.8   -9.4          -10.4    +4.9
+func   SS      scan in   clk_div4  2      118.5 scan_in[2]         175.7 scan_in[0]        84.5 to 732.4    -0.3          +27.8    n/a
+func   SS      scan in   clk_div2  1      147.8 scan_in[1]         200.6 scan_in[1]        59.7 to 761.7    -0.2          +27.3    n/a
+func   SS      scan in   clk_ring  1      5584.0 scan_in[3]        32.5 scan_in[3]         39.5 to 9670.6   +1.8          +9.3     n/a
+func   SS      bb clock  bb_clk    1      n/a                      n/a                     474.6 to 549.5   -4.7          -5.1     +19.1
+func   FF      bb out    clk_div4  33     786.6 bb_q[14]           780.5 bb_q[7]           227.1 to 278.5   -2.3          -2.5     +13.3
+func   FF      mod in    clk_mod   16     429.8 mod_data[6]        16.7 mod_data[11]       146.2 to 930.5   +0.9          +13.3    n/a
+func   FF      ring in   clk_ring  9      5462.7 ring_in_strobe    22.6 ring_in_data[6]    23.4 to 9517.7   +1.2          +13.4    n/a
+func   FF      ring out  clk_ring  9      5605.1 ring_out_data[5]  59.0 ring_out_data[0]   115.1 to 149.9   -3.8          -4.2     +4.4
+func   FF      scan in   clk_div4  2      303.2 scan_in[2]         60.4 scan_in[0]         102.5 to 804.0   -0.3          +16.0    n/a
+func   FF      scan in   clk_div2  1      347.9 scan_in[1]         74.0 scan_in[1]         88.8 to 848.6    -0.2          +16.0    n/a
+func   FF      scan in   clk_ring  1      5640.6 scan_in[3]        8.8 scan_in[3]          37.2 to 9695.6   +0.7          +5.2     n/a
+func   FF      bb clock  bb_clk    1      n/a                      n/a                     283.0 to 327.6   -2.1          -2.3     +12.0
+shift  SS      bb out    clk_mod   34     5457.6 bb_clk            115.6 bb_q[7]           382.4 to 549.5   -5.0          -5.4     +20.4
+shift  SS      mod in    clk_mod   16     5450.1 mod_data[5]       65.1 mod_data[11]       191.7 to 9757.2  +2.1          +24.5    n/a
+shift  SS      ring in   clk_ring  9      5287.3 ring_in_strobe    49.3 ring_in_strobe     22.7 to 9373.8   +2.6          +21.1    n/a
+shift  SS      ring out  clk_ring  9      5497.8 ring_out_data[5]  130.7 ring_out_data[0]  212.7 to 288.8   -9.4          -10.4    +4.9
+shift  SS      scan in   clk_mod   3      5319.1 scan_in[1]        172.2 scan_in[0]        84.5 to 9626.2   +1.7          +30.4    n/a
+shift  SS      scan in   clk_ring  1      5584.0 scan_in[3]        32.5 scan_in[3]         39.5 to 9670.6   +1.8          +9.3     n/a
+shift  SS      scan out  clk_mod   3      5471.7 scan_out[2]       144.9 scan_out[0]       411.7 to 535.4   -5.7          -6.2     +30.8
+shift  SS      scan out  clk_ring  1      5483.4 scan_out[3]       174.2 scan_out[3]       256.2 to 303.1   -8.0          -8.9     +6.2
+shift  FF      bb out    clk_mod   34     5574.2 bb_clk            46.3 bb_q[7]            227.1 to 330.3   -2.3          -2.5     +13.3
+shift  FF      mod in    clk_mod   16     5563.9 mod_data[5]       24.7 mod_data[11]       146.2 to 9768.3  +0.9          +13.3    n/a
+shift  FF      ring in   clk_ring  9      5462.7 ring_in_strobe    22.6 ring_in_data[6]    23.4 to 9517.7   +1.2          +13.4    n/a
+shift  FF      ring out  clk_ring  9      5605.1 ring_out_data[5]  59.0 ring_out_data[0]   115.1 to 149.9   -3.8          -4.2     +4.4
+shift  FF      scan in   clk_mod   3      5508.6 scan_in[1]        68.4 scan_in[0]         102.5 to 9713.1  +0.8          +16.7    n/a
+shift  FF      scan in   clk_ring  1      5640.6 scan_in[3]        8.8 scan_in[3]          37.2 to 9695.6   +0.7          +5.2     n/a
+shift  FF      scan out  clk_mod   3      5587.9 scan_out[2]       61.9 scan_out[1]        242.8 to 316.6   -2.3          -2.5     +19.7
+shift  FF      scan out  clk_ring  1      5590.7 scan_out[3]       84.9 scan_out[3]        141.0 to 164.4   -2.4          -2.8     +4.9
+=====  ======  ========  ========  =====  =======================  ======================  ===============  ============  =======  =============
+
+=====  ======  =====  ========  ==========  =========
+mode   corner  chain  clock     setup room  hold room
+=====  ======  =====  ========  ==========  =========
+func   SS      ring   clk_ring  9085.0      190.0
+func   FF      ring   clk_ring  9367.8      91.7
+shift  SS      ring   clk_ring  9085.0      190.0
+shift  FF      ring   clk_ring  9367.8      91.7
+=====  ======  =====  ========  ==========  =========
 
 Pins
 ----
@@ -381,22 +450,18 @@ a session and without driving cells. We compared each with the flat run in
 ``scripts/views_check.sh``: the model inside a wrapper, timed in sta against
 the standalone SDC with its internal references replaced by their measured
 arrivals, against the routed database with signoff's parasitics at the same
-corner. In run 14, without derates on either side, setup and hold at the
-inputs agreed within 2.6 ps and the latest arrival at the outputs within
-8.0 ps (runs/14_views_comparison.rst). An integrator must
-allow for these limits of the models:
+corner, at every port (Port timing above). An integrator must allow for
+these limits of the models:
 
 * The arcs are nominal. ``write_timing_model`` leaves the SDC's derates out,
   so the block's on-chip variation must be applied at the top, for example
   5% early and late on the instance. Even then the input setup and hold
-  arcs stay optimistic, by up to 24.5 ps on mod_data at SS and 13.3 ps at
-  FF, and by up to 30.4 ps on scan_in in shift.
-* Each arc holds the delay of the slowest path. The earliest arrival at the
-  east pins is up to 20.1 ps (SS) and 12.8 ps (FF) earlier than the model
-  says, and 3.8 ps at ring_out, so hold there reads that much better from
-  the model than from flat timing.
-* The models' clock-to-output is short by up to 8.0 ps at SS (scan_out[3]
-  in shift, ring_out) and 2.4 ps at FF.
+  arcs stay optimistic, by the derated column of the input rows.
+* Each arc holds the delay of the slowest path. The earliest arrival at an
+  output is earlier than the model says by the early arrival column, so
+  hold there reads that much better from the model than from flat timing.
+* The models' clock-to-output is short by the model - flat column of the
+  output rows.
 * In func, scan_out is held at 0 by scan_mode, and neither the flat run nor
   the model has a timed path to it; the read-back checks that no path
   reaches it.
@@ -411,9 +476,9 @@ allow for these limits of the models:
 * In func, scan_in[2:0] are related to clk_mod, though a divided clock
   captures them inside. They are static in functional use.
 
-Where hold margin at the west and north pins is small (mod_data hold slack
-23.2 ps at FF in run 14, with the sign-off derates), the top should be timed
-flat, with the netlist, SPEF and SDC views.
+Where hold margin at the west and north pins is small (the worst hold slack
+of mod in and ring in at FF), the top should be timed flat, with the
+netlist, SPEF and SDC views.
 
 Estimates
 ---------

@@ -32,7 +32,7 @@ database=$(realpath "$2/6_final.odb")
 signoff_out=$(realpath "$3")
 mkdir -p "$4" || fail "cannot make $4"
 work=$(realpath "$4")
-rm -rf "$work/liberty" "$work"/*.log "$work"/*.sdc "$work"/*.tsv "$work/comparison.rst"
+rm -rf "$work/liberty" "$work"/*.log "$work"/*.sdc "$work"/*.tsv "$work"/*.rst
 mkdir -p "$work/liberty"
 python3 scripts/views_edit.py clock-gates "$platform" "$work/liberty" || exit 1
 export VIEWS_PLATFORM=$platform VIEWS_SEQUENTIAL=$work/liberty
@@ -62,22 +62,18 @@ grep -q '^PASS abstract' "$work/abstract.log" || abstract=1
 
 # TIMING MODELS AGAINST THE FLAT RUN
 
-# A few ports of each clock, both directions
-ports_func="mod_data[0] mod_data[15] scan_in[0] ring_in_data[0] ring_in_strobe
-            scan_in[3] ring_out_data[0] ring_out_strobe bb_i[0] bb_i[15] bb_q[0] bb_valid"
-ports_shift="mod_data[0] scan_in[0] scan_in[2] scan_out[1] bb_clk bb_i[0] bb_valid
-             ring_in_data[0] ring_in_strobe scan_in[3] ring_out_data[0] scan_out[3]"
-clocks_func=bb_clk
-clocks_shift=
-# Ports that a mode holds constant: scan_out is gated by scan_mode, so it is
-# 0 in func and no path may reach it there
-constants_func="scan_out[0] scan_out[1] scan_out[2] scan_out[3]"
+# Ports declared constant on top of what the case analysis holds, to see
+# the held-constant rule fail on a port that carries data
+constants_func=${VIEWS_CONSTANTS_FUNC:-}
 constants_shift=${VIEWS_CONSTANTS_SHIFT:-}
+
+# The ports of one class in the flat run's selection
+selected() {
+    awk -v class="$2" '$1 == "SELECT" && $3 == class { print $2 }' "$1" | tr '\n' ' '
+}
 
 check_mode() {
     local mode=$1
-    local ports=ports_$mode
-    local clocks=clocks_$mode
     local constants=constants_$mode
     local status=0
 
@@ -93,22 +89,25 @@ check_mode() {
 
     for corner in SS FF; do
         local stem=$work/${mode}_$corner
-        session "$stem.flat.log" env VIEWS_SIDE=flat VIEWS_CORNER=$corner \
-            VIEWS_PORTS="${!ports}" VIEWS_CLOCKS="${!clocks}" VIEWS_CONSTANTS="${!constants}" \
+        session "$stem.flat.log" env VIEWS_SIDE=flat VIEWS_CORNER=$corner VIEWS_CONSTANTS="${!constants}" \
             VIEWS_DATABASE="$database" VIEWS_SPEF="$signoff_out/parasitics/$corner.spef" \
             VIEWS_SDC="$views/marina_ddc_$mode.sdc" \
             openroad -no_init -no_splash -threads 1 -exit scripts/views_check_timing.tcl || { status=1; continue; }
+        local ports clocks held
+        ports=$(selected "$stem.flat.log" timed)
+        clocks=$(selected "$stem.flat.log" clock)
+        held=$(selected "$stem.flat.log" constant)
         for phase in nominal signoff; do
             python3 scripts/views_check.py wrapper "$views/marina_ddc_$mode.sdc" "$stem.flat.log" \
                 "$stem.$phase.sdc" --mode $mode --phase $phase || { status=1; continue 2; }
             session "$stem.$phase.log" env VIEWS_SIDE=model VIEWS_PHASE=$phase VIEWS_CORNER=$corner \
-                VIEWS_PORTS="${!ports}" VIEWS_CLOCKS="${!clocks}" VIEWS_CONSTANTS="${!constants}" \
+                VIEWS_PORTS="$ports" VIEWS_CLOCKS="$clocks" VIEWS_CONSTANTS="$held" \
                 VIEWS_LIBERTY="$views/marina_ddc_${mode}_$corner.lib" VIEWS_WRAPPER="$project/tests/cases/views_wrapper.v" \
                 VIEWS_SDC="$stem.$phase.sdc" \
                 sta -no_init -no_splash -exit scripts/views_check_timing.tcl || { status=1; continue 2; }
         done
         python3 scripts/views_check.py compare "$stem.flat.log" "$stem.nominal.log" "$stem.signoff.log" \
-            "$stem.tsv" --mode $mode --corner $corner --clocks ${!clocks} --tolerance "$tolerance" || status=1
+            "$stem.tsv" --mode $mode --corner $corner --tolerance "$tolerance" || status=1
     done
     return $status
 }
@@ -122,14 +121,14 @@ timing=0
 for mode in func shift; do
     job=${mode}_job
     wait ${!job} || timing=1
-    grep -E '^(SDC|PASS|FAIL)' "$work/$mode.log"
+    grep -E '^(SDC|PORTS|PASS|FAIL)' "$work/$mode.log"
 done
 
 cat "$work"/func_SS.tsv "$work"/func_FF.tsv "$work"/shift_SS.tsv "$work"/shift_FF.tsv > "$work/comparison.tsv" 2>/dev/null
-python3 scripts/views_check.py table "$work/comparison.tsv" "$work/comparison.rst" || timing=1
+python3 scripts/views_check.py table "$work/comparison.tsv" "$work/comparison.rst" "$work/summary.rst" || timing=1
 
 if [ $abstract -ne 0 ] || [ $timing -ne 0 ]; then
     echo "FAIL views check, see $work"
     exit 1
 fi
-echo "PASS views check: abstract, standalone SDCs, and timing models within $tolerance ps or 1% of the period of the flat run"
+echo "PASS views check: abstract, standalone SDCs, and timing models within $tolerance ps or 1% of the period of the flat run at every timed port"
