@@ -546,8 +546,8 @@ spare cell is placed fixed and marked do-not-touch, and so are the tie nets,
 which keeps them out of repair, buffering and buffer removal in every later
 step. The scripts of the clock tree and the ECO repair pass over every
 instance named ``spare_*``. ``make spare-map`` lists every spare with its
-place and, for each cluster, the nearest leaf buffer of every clock branch,
-in ``views/marina_ddc_spare_map.csv``.
+place in ``views/marina_ddc_spare_map.csv``, and for each cluster the nearest
+leaf buffer of every clock branch in ``views/marina_ddc_spare_clusters.csv``.
 
 Constraints
 -----------

@@ -368,7 +368,7 @@ Own checks on the layout
 
 The targets that signoff does not measure are held by the project's own
 scripts, which read the final database of a flow run. ``scripts/measure.sh``
-runs all six on one results folder (``make signoff`` gives it the ECO
+runs all seven on one results folder (``make signoff`` gives it the ECO
 variant, ``build/flow/results/asap7/marina_ddc/eco``). Parasitics come from
 signoff's extraction when its out folder is given as the second argument
 (``OUT/parasitics/SS.spef``, ``TT.spef`` and ``FF.spef``), and otherwise from
@@ -404,6 +404,17 @@ Each check was seen to fail on the bad input in the table.
      - the trial database with the die widened by 20 um
      - ``die aspect ratio 1.640 is off the target of 1.5``, then
        ``FAIL utilization and outline``
+   * - spare cells
+     - 80 clusters as planned, tied, unloaded, fixed, clear of the macro
+       halos and the root gates, every logic cell within 15 um of a
+       cluster centre
+     - ``openroad -exit -python scripts/spare_cells.py 6_final.odb``
+     - ``3_place.odb`` of commit a7b590a with ``spare_3_4_nand_0/A`` moved
+       to a live net, or with ``spare_5_2_xor2`` removed
+     - ``spare_3_4_nand_0/A is on u_align_a/_0127_, planned
+       spare_3_4_high``, or ``spare_5_2_xor2 is missing``, then
+       ``FAIL spare cells: 2 problems`` (the other one is the distance
+       below)
    * - clock skew and insertion delay
      - 80 ps within each branch, over clk_mod in functional mode and over
        the clk_mod family in shift mode, and at crossing flops; 350 ps on
@@ -450,6 +461,79 @@ gave ``cannot read line 1``. Without the tools on the path each script printed
 ``cannot start`` or ``cannot write a netlist`` and FAIL. The utilization
 script crashes on a corrupt database without a verdict of its own, so
 ``scripts/measure.sh`` reports its exit code as the failure.
+
+Spare cells
+~~~~~~~~~~~
+
+``scripts/spare_cells.py`` holds a placed database to the spare clusters of
+the specification (Floorplan, Spare cells). It keeps its own table of the
+cluster contents instead of reading ``flow/spare_cells.tcl``, so a fault in
+the flow script shows up here. It fails unless:
+
+* there are exactly 80 clusters ``spare_<column>_<row>`` on the 10 x 8 grid,
+  each with the 14 planned cells under their planned names and masters, and
+  no other ``spare_*`` instance
+* every input of every spare cell, clock pins included, is on the tie net of
+  its own cluster at the planned level (``spare_<column>_<row>_low`` or
+  ``_high``)
+* no spare output drives a net with a load, and each tie net reaches only
+  inputs of its own cluster
+* every spare cell is FIRM and marked do-not-touch, and so is every tie net
+* no spare cell overlaps a macro grown by the flow's halo
+  (``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``), and none comes within
+  2 um of the box around the four root clock gates
+* the centre of every placed logic cell lies within 15 um (Euclidean) of the
+  centre of the nearest cluster's bounding box
+
+Logic cells are all standard cells but the spares and the tap, filler and
+decap cells, so clock buffers and the netlist's own tie cells count. The
+script also prints the median and the worst distance by Manhattan measure,
+which have no limit, and how many cells lie beyond 15 um. A database with
+unplaced logic cells or root gates fails, because the distances and the
+clearance cannot be judged on it. A missing database gives ``FAIL cannot
+read``, and on a truncated one OpenROAD aborts, which ``scripts/measure.sh``
+reports by its exit code (134).
+
+Further copies of the placed database of commit a7b590a, each with one
+fault, were caught as well: a spare output driving a logic input
+(``spare_6_5_inv_0/Y drives spare_output_probe, which has 1 load``), a spare
+cell set to PLACED, a NOR2x2 in place of a NOR2x1, an extra
+``spare_2_2_inv_2``, and spare cells moved into a coefficient bank's halo and
+to 1 um from the root gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - database
+     - figures
+     - result, run time
+   * - ECO'd ``6_final.odb`` of commit a7b590a
+     - 80 clusters of 1,120 cells. Over 108,554 logic cells the median is
+       7.35 um and the worst 15.12 um
+       (``u_decimator/u_coefficient_port/place4572`` at 103.57, 75.73 um,
+       nearest cluster ``spare_4_4``), by Manhattan measure 9.23 and
+       20.12 um. The root gates are 11.13 um from the nearest spare.
+     - FAIL, one cell beyond 15 um, 10 s
+   * - ``3_place.odb`` of commit a7b590a
+     - 103,396 logic cells, median 7.39 um, the same worst cell, by
+       Manhattan measure 9.29 and 20.12 um
+     - FAIL, one cell beyond 15 um, 5 s
+   * - ``3_place.odb`` of commits 42968b6 and 6477ba8
+     - the same placement and figures
+     - FAIL, 160 tie nets named after their tie cells, with 160 open
+       flop clock pins in 42968b6, and the same cell beyond 15 um, 5 to 7 s
+   * - ``6_final.odb`` of run 14 (no spare cells)
+     - no cluster
+     - FAIL, 80 clusters missing, 8 s
+
+The open clock pins came from ``flow/spare_cells.tcl``, which tied only
+pins of signal use while the library gives CLK the clock use, and commit
+6477ba8 ties them too. Commit a7b590a names the tie nets ``spare_C_R_low``
+and ``spare_C_R_high``, because the netlist writer gave a tie net and its
+tie cell one name. The worst cell lies inside the 16 um strip kept free for
+the root cluster, east of ``spare_4_4``. That cluster's grid point falls in
+the strip, so the cluster was placed 7.4 um west of it.
 
 Idle and full-load power
 ~~~~~~~~~~~~~~~~~~~~~~~~
