@@ -69,6 +69,30 @@ stale:
 clean-stale:
 	$(STAGE) finish --no-run -- $(ORFS)
 
+# METAL-ONLY ECO
+
+# An edit list rewires the signed-off database in a work area of its own, and
+# ORFS routes, fills and streams it there. The comparison runs signoff's frozen
+# check on the database and an XOR of the GDS against the base.
+.PHONY: metal-eco metal-eco-compare
+
+ECO_BASE    = $(FINAL)
+ECO_EDITS   =
+ECO_WORK    = $(CURDIR)/build/metal_eco
+ECO_RESULTS = $(ECO_WORK)/results/asap7/marina_ddc/metal_eco
+
+metal-eco: $(if $(filter $(FINAL),$(ECO_BASE)),eco)
+	@test -n "$(ECO_EDITS)" || { echo "metal-eco: name an edit list, ECO_EDITS=eco/NAME.edits"; exit 1; }
+	bash flow/metal_eco/metal_eco.sh $(ECO_BASE) $(ECO_EDITS) $(ECO_WORK) $(ORFS) NUM_CORES=4
+
+metal-eco-compare:
+	status=0; \
+	signoff run signoff/marina_ddc_eco.toml --only frozen -D base=$(ECO_BASE) -D results=$(ECO_RESULTS) \
+		--out $(ECO_WORK)/signoff/frozen || status=1; \
+	$(PYTHON_EXE) flow/metal_eco/base_layers.py $(ECO_BASE)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+		--threads 4 || status=1; \
+	exit $$status
+
 # CHECKS AFTER GLOBAL PLACEMENT
 
 .PHONY: check-floorplan early
@@ -107,6 +131,16 @@ unit-image: place
 final-image: eco
 	$(PYTHON_EXE) flow/layout_image.py --def $(FINAL)/6_final.def $(IMAGE_VIEWS) \
 		--png runs/marina_ddc_final.png
+
+# SPARE-CELL MAP
+
+.PHONY: spare-map
+
+SPARE_MAP_DATABASE = $(FINAL)/6_final.odb
+
+spare-map:
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/spare_map.py $(patsubst $(CURDIR)/%,%,$(SPARE_MAP_DATABASE)) \
+		--map views/marina_ddc_spare_map.csv --clusters views/marina_ddc_spare_clusters.csv
 
 # MODEL AND VECTORS
 
@@ -166,6 +200,19 @@ signoff: eco
 
 measure:
 	bash scripts/measure.sh $(FINAL) $(SIGNOFF_OUT)
+
+# The worst setup path of each clock between registers and at the ports, at
+# SS on signoff's parasitics, for the run record
+.PHONY: worst-paths
+
+worst-paths:
+	for mode in func shift; do \
+		DATABASE=$(FINAL)/6_final.odb CORNER=slow MODE=$$mode SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+			$(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/worst_paths.tcl > build/worst_paths_$$mode.log 2>&1 \
+			|| { tail -n 5 build/worst_paths_$$mode.log; exit 1; }; \
+		grep '^WORST' build/worst_paths_$$mode.log; \
+		tail -n 1 build/worst_paths_$$mode.log | grep -q '^worst paths: done' || exit 1; \
+	done
 
 # CONTINUOUS INTEGRATION
 
