@@ -453,10 +453,11 @@ The pins are placed by side and then by the placer within the side:
 .. figure:: ../runs/marina_ddc_units.png
    :width: 100%
 
-   Placed database of run 13 (3_place.odb), every cell and macro coloured
-   by its unit, drawn by ``flow/unit_image.py``.
+   Placed database of run 16 (3_place.odb), every cell and macro coloured
+   by its unit, drawn by ``flow/unit_image.py``. The spare clusters are the
+   green marks on a 10 x 8 grid.
 
-In run 13 the data enters at the mod_data pins on the west edge, runs
+In run 16 the data enters at the mod_data pins on the west edge, runs
 through the integrators and the half-rate chain in the west and middle
 regions, and leaves the MAC array through the output stage at the bb pins in
 the middle of the east edge.
