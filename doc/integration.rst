@@ -8,11 +8,12 @@ bb_valid with the forwarded bb_clk on the east side, the register ring passes
 along the north side, and the scan ports are on the south side. These notes
 say what a chip integrator needs to place, supply, clock and time the block.
 
-Every figure below comes from run 14, the release run (runs/14_release_run.rst):
-``make signoff`` from a clean clone of commit 5a43d94, whose database signed
-off. Run 13, from the same flow inputs, gave the same sign-off figures. The
-port timing tables come from a later read-back of run 14's database and
-views.
+Every figure below comes from run 16, the release run of release 1.1
+(runs/16_release_run.rst): ``make signoff`` from a clean clone, whose
+database signed off. Run 15, from the same flow inputs, built the same
+database. Release 1.1 adds spare cells to the layout of release 1.0 and
+keeps its function, but its pins moved along their sides and every timing
+figure is new.
 
 Hand-off views
 --------------
@@ -45,8 +46,8 @@ extraction of the same database and refuses any other.
 The standalone SDC needs no project script. It names the registers that the
 port budgets count from, so it serves the netlist view. We read it in sta on
 the netlist and SPEF views and found the sign-off worst slacks again (setup
-+118.5 ps, hold +32.5 ps at SS in func). The LEF and the four Liberty files
-built in run 13 are committed in ``views/``; run 14 built them again, and
++97.0 ps, hold +32.8 ps at SS in func). The LEF and the four Liberty files
+built in run 15 are committed in ``views/``; run 16 built them again, and
 signoff's rebuilt check found them equal.
 
 Clocks
@@ -64,29 +65,31 @@ clock against the block's insertion delay. mod_data may change no earlier than
 the clock reaches the port registers and must settle within 310 ps after it.
 
 .. list-table:: Clock arrival at the port registers that the budgets refer to,
-   run 14, flat timing with the sign-off derates, early to late
+   run 16, flat timing with the sign-off derates, early to late
    :header-rows: 1
 
    * - clock
      - SS
      - FF
    * - clk_mod, after the clk_mod pin
-     - 260.3 to 303.9 ps
-     - 162.9 to 190.7 ps
+     - 257.1 to 299.8 ps
+     - 160.0 to 187.5 ps
    * - clk_ring, after the clk_ring pin
-     - 72.0 to 86.5 ps
-     - 46.1 to 55.1 ps
+     - 73.7 to 89.0 ps
+     - 47.8 to 57.7 ps
 
 The insertion delay of each branch, from the clock pin to the earliest and
 latest sink, is given below as ``scripts/clock_skew.tcl`` reported it in run
-14 (``make measure``, signoff's parasitics, no derates). It includes the
+16 (``make measure``, signoff's parasitics, no derates). It includes the
 path from the clk_mod port through the root buffer and the branch's gate.
 The targets are 350 ps on clk_mod and 420 ps through a divider at SS: the
-full-rate branch reaches 327.2 ps and the divided branches 310.0 ps. The
-latest full-rate sink is bb_clk's register, and the latest divided sinks are
-SRAM clock pins, whose arrival rests on the macros' typical-only views.
+full-rate branch reaches 308.2 ps and the divided branches 316.4 ps. The
+latest full-rate sink is bb_clk's register, and the latest divided sink is
+a register-file register on the control branch. The SRAM clock pins are
+sinks of their branches too, and their arrival rests on the macros'
+typical-only views.
 
-.. list-table:: Insertion delay by branch, run 14
+.. list-table:: Insertion delay by branch, run 16
    :header-rows: 1
 
    * - branch
@@ -95,28 +98,28 @@ SRAM clock pins, whose arrival rests on the macros' typical-only views.
      - FF
    * - full rate (clk_mod)
      - 320
-     - 276.7 to 327.2 ps
-     - 170.7 to 207.7 ps
+     - 273.9 to 308.2 ps
+     - 169.1 to 189.1 ps
    * - half rate (clk_div2)
      - 2,652
-     - 257.9 to 286.8 ps
-     - 162.4 to 191.6 ps
+     - 256.8 to 298.1 ps
+     - 162.5 to 200.9 ps
    * - quarter rate (clk_div4)
      - 3,208
-     - 257.8 to 305.5 ps
-     - 164.1 to 199.3 ps
+     - 252.9 to 299.7 ps
+     - 158.8 to 201.5 ps
    * - control (clk_div4)
      - 238
-     - 292.4 to 310.0 ps
-     - 178.5 to 191.1 ps
+     - 287.3 to 316.4 ps
+     - 175.7 to 200.3 ps
    * - free root registers (clk_mod)
      - 22
-     - 297.5 to 304.2 ps
-     - 166.5 to 181.1 ps
+     - 300.6 to 301.7 ps
+     - 167.7 to 179.4 ps
    * - ring (clk_ring)
      - 66
-     - 77.1 to 85.4 ps
-     - 48.7 to 55.7 ps
+     - 79.2 to 84.2 ps
+     - 49.5 to 54.5 ps
 
 Forwarded clock
 ~~~~~~~~~~~~~~~
@@ -167,9 +170,8 @@ modes at SS and FF, flat on the routed database with signoff's parasitics
 and the sign-off derates, and sets the timing models against the same
 figures. The tables below are the summary that ``scripts/views_check.sh``
 writes into its work folder (``summary.rst``, beside the per-port
-``comparison.rst``), from a run on run 14's database and hand-off views
-after release 1.0. They are pasted as written, so a later run replaces them
-whole.
+``comparison.rst``), from run 16's read-back of its database and hand-off
+views. They are pasted as written, so a later run replaces them whole.
 
 The ports are grouped by interface, direction and the clock of the
 registers behind them. clk_mod and clk_ring are left out as clocks,
@@ -197,48 +199,49 @@ held at 0 by scan_mode and must have no timed path. Figures are in ps.
 =====  ======  ========  ========  =====  =======================  ======================  ===============  ============  =======  =============
 mode   corner  group     clock     ports  worst setup slack        worst hold slack        change window    model - flat  derated  early arrival
 =====  ======  ========  ========  =====  =======================  ======================  ===============  ============  =======  =============
-func   SS      bb out    clk_div4  33     784.3 bb_q[14]           715.8 bb_q[7]           382.4 to 474.3   -5.0          -5.4     +20.4
-func   SS      mod in    clk_mod   16     305.6 mod_data[5]        68.5 mod_data[11]       191.7 to 919.4   +2.1          +24.5    n/a
-func   SS      ring in   clk_ring  9      5287.3 ring_in_strobe    49.3 ring_in_strobe     22.7 to 9373.8   +2.6          +21.1    n/a
-func   SS      ring out  clk_ring  9      5497.8 ring_out_data[5]  130.7 ring_out_data[0]  212.7 to 288.8   -9.4          -10.4    +4.9
-func   SS      scan in   clk_div4  2      118.5 scan_in[2]         175.7 scan_in[0]        84.5 to 732.4    -0.3          +27.8    n/a
-func   SS      scan in   clk_div2  1      147.8 scan_in[1]         200.6 scan_in[1]        59.7 to 761.7    -0.2          +27.3    n/a
-func   SS      scan in   clk_ring  1      5584.0 scan_in[3]        32.5 scan_in[3]         39.5 to 9670.6   +1.8          +9.3     n/a
-func   SS      bb clock  bb_clk    1      n/a                      n/a                     474.6 to 549.5   -4.7          -5.1     +19.1
-func   FF      bb out    clk_div4  33     786.6 bb_q[14]           780.5 bb_q[7]           227.1 to 278.5   -2.3          -2.5     +13.3
-func   FF      mod in    clk_mod   16     429.8 mod_data[6]        16.7 mod_data[11]       146.2 to 930.5   +0.9          +13.3    n/a
-func   FF      ring in   clk_ring  9      5462.7 ring_in_strobe    22.6 ring_in_data[6]    23.4 to 9517.7   +1.2          +13.4    n/a
-func   FF      ring out  clk_ring  9      5605.1 ring_out_data[5]  59.0 ring_out_data[0]   115.1 to 149.9   -3.8          -4.2     +4.4
-func   FF      scan in   clk_div4  2      303.2 scan_in[2]         60.4 scan_in[0]         102.5 to 804.0   -0.3          +16.0    n/a
-func   FF      scan in   clk_div2  1      347.9 scan_in[1]         74.0 scan_in[1]         88.8 to 848.6    -0.2          +16.0    n/a
-func   FF      scan in   clk_ring  1      5640.6 scan_in[3]        8.8 scan_in[3]          37.2 to 9695.6   +0.7          +5.2     n/a
-func   FF      bb clock  bb_clk    1      n/a                      n/a                     283.0 to 327.6   -2.1          -2.3     +12.0
-shift  SS      bb out    clk_mod   34     5457.6 bb_clk            115.6 bb_q[7]           382.4 to 549.5   -5.0          -5.4     +20.4
-shift  SS      mod in    clk_mod   16     5450.1 mod_data[5]       65.1 mod_data[11]       191.7 to 9757.2  +2.1          +24.5    n/a
-shift  SS      ring in   clk_ring  9      5287.3 ring_in_strobe    49.3 ring_in_strobe     22.7 to 9373.8   +2.6          +21.1    n/a
-shift  SS      ring out  clk_ring  9      5497.8 ring_out_data[5]  130.7 ring_out_data[0]  212.7 to 288.8   -9.4          -10.4    +4.9
-shift  SS      scan in   clk_mod   3      5319.1 scan_in[1]        172.2 scan_in[0]        84.5 to 9626.2   +1.7          +30.4    n/a
-shift  SS      scan in   clk_ring  1      5584.0 scan_in[3]        32.5 scan_in[3]         39.5 to 9670.6   +1.8          +9.3     n/a
-shift  SS      scan out  clk_mod   3      5471.7 scan_out[2]       144.9 scan_out[0]       411.7 to 535.4   -5.7          -6.2     +30.8
-shift  SS      scan out  clk_ring  1      5483.4 scan_out[3]       174.2 scan_out[3]       256.2 to 303.1   -8.0          -8.9     +6.2
-shift  FF      bb out    clk_mod   34     5574.2 bb_clk            46.3 bb_q[7]            227.1 to 330.3   -2.3          -2.5     +13.3
-shift  FF      mod in    clk_mod   16     5563.9 mod_data[5]       24.7 mod_data[11]       146.2 to 9768.3  +0.9          +13.3    n/a
-shift  FF      ring in   clk_ring  9      5462.7 ring_in_strobe    22.6 ring_in_data[6]    23.4 to 9517.7   +1.2          +13.4    n/a
-shift  FF      ring out  clk_ring  9      5605.1 ring_out_data[5]  59.0 ring_out_data[0]   115.1 to 149.9   -3.8          -4.2     +4.4
-shift  FF      scan in   clk_mod   3      5508.6 scan_in[1]        68.4 scan_in[0]         102.5 to 9713.1  +0.8          +16.7    n/a
-shift  FF      scan in   clk_ring  1      5640.6 scan_in[3]        8.8 scan_in[3]          37.2 to 9695.6   +0.7          +5.2     n/a
-shift  FF      scan out  clk_mod   3      5587.9 scan_out[2]       61.9 scan_out[1]        242.8 to 316.6   -2.3          -2.5     +19.7
-shift  FF      scan out  clk_ring  1      5590.7 scan_out[3]       84.9 scan_out[3]        141.0 to 164.4   -2.4          -2.8     +4.9
+func   SS      bb out    clk_div4  33     746.4 bb_i[9]            737.0 bb_i[11]          371.2 to 484.6   -5.0          -5.3     +21.6
+func   SS      mod in    clk_mod   16     313.4 mod_data[4]        84.7 mod_data[9]        172.4 to 923.2   +1.9          +23.8    n/a
+func   SS      ring in   clk_ring  9      5314.4 ring_in_strobe    64.8 ring_in_data[3]    8.9 to 9403.4    +2.6          +19.4    n/a
+func   SS      ring out  clk_ring  9      5494.8 ring_out_data[5]  115.3 ring_out_data[1]  198.9 to 294.2   -10.0         -11.0    +5.6
+func   SS      scan in   clk_div2  2      148.1 scan_in[0]         184.4 scan_in[1]        72.7 to 758.0    -0.2          +27.9    n/a
+func   SS      scan in   clk_div4  1      124.5 scan_in[2]         179.5 scan_in[2]        77.6 to 734.3    -0.5          +27.2    n/a
+func   SS      scan in   clk_ring  1      5583.9 scan_in[3]        32.8 scan_in[3]         40.9 to 9672.9   +1.7          +9.1     n/a
+func   SS      bb clock  bb_clk    1      n/a                      n/a                     446.9 to 517.2   -4.6          -5.0     +17.5
+func   FF      bb out    clk_div4  33     757.6 bb_i[9]            806.4 bb_i[11]          223.1 to 280.9   -2.3          -2.5     +14.0
+func   FF      mod in    clk_mod   16     433.7 mod_data[13]       24.8 mod_data[9]        135.2 to 931.2   +0.8          +12.9    n/a
+func   FF      ring in   clk_ring  9      5495.3 ring_in_strobe    21.9 ring_in_data[3]    25.9 to 9552.9   +1.3          +11.9    n/a
+func   FF      ring out  clk_ring  9      5603.6 ring_out_data[5]  52.9 ring_out_data[1]   110.7 to 154.0   -4.3          -4.8     +5.1
+func   FF      scan in   clk_div2  2      352.2 scan_in[0]         57.4 scan_in[1]         102.7 to 849.8   -0.3          +16.7    n/a
+func   FF      scan in   clk_div4  1      310.9 scan_in[2]         58.7 scan_in[2]         101.3 to 808.5   -0.3          +16.0    n/a
+func   FF      scan in   clk_ring  1      5638.9 scan_in[3]        9.9 scan_in[3]          37.9 to 9696.6   +0.3          +4.8     n/a
+func   FF      bb clock  bb_clk    1      n/a                      n/a                     256.4 to 297.6   -2.1          -2.2     +11.5
+shift  SS      bb out    clk_mod   34     5482.4 bb_clk            107.8 bb_i[11]          371.2 to 517.2   -5.0          -5.3     +21.6
+shift  SS      mod in    clk_mod   16     5461.4 mod_data[4]       81.0 mod_data[9]        172.4 to 9761.0  +1.8          +23.8    n/a
+shift  SS      ring in   clk_ring  9      5314.4 ring_in_strobe    64.8 ring_in_data[3]    8.9 to 9403.4    +2.6          +19.4    n/a
+shift  SS      ring out  clk_ring  9      5494.8 ring_out_data[5]  115.3 ring_out_data[1]  198.9 to 294.2   -10.0         -11.0    +5.6
+shift  SS      scan in   clk_mod   3      5322.8 scan_in[0]        175.8 scan_in[2]        77.6 to 9622.5   +1.8          +30.5    n/a
+shift  SS      scan in   clk_ring  1      5583.9 scan_in[3]        32.8 scan_in[3]         40.9 to 9672.9   +1.7          +9.1     n/a
+shift  SS      scan out  clk_mod   3      5494.2 scan_out[0]       130.0 scan_out[2]       393.4 to 505.4   -5.4          -5.8     +23.0
+shift  SS      scan out  clk_ring  1      5494.3 scan_out[3]       165.6 scan_out[3]       249.2 to 294.7   -7.8          -8.7     +4.3
+shift  FF      bb out    clk_mod   34     5594.4 bb_clk            50.3 bb_i[11]           223.1 to 298.8   -2.3          -2.5     +14.0
+shift  FF      mod in    clk_mod   16     5575.8 mod_data[13]      27.6 mod_data[9]        135.2 to 9769.0  +0.8          +12.9    n/a
+shift  FF      ring in   clk_ring  9      5495.3 ring_in_strobe    21.9 ring_in_data[3]    25.9 to 9552.9   +1.3          +11.9    n/a
+shift  FF      ring out  clk_ring  9      5603.6 ring_out_data[5]  52.9 ring_out_data[1]   110.7 to 154.0   -4.3          -4.8     +5.1
+shift  FF      scan in   clk_mod   3      5521.1 scan_in[0]        60.1 scan_in[1]         102.7 to 9714.3  +0.8          +17.1    n/a
+shift  FF      scan in   clk_ring  1      5638.9 scan_in[3]        9.9 scan_in[3]          37.9 to 9696.6   +0.3          +4.8     n/a
+shift  FF      scan out  clk_mod   3      5588.0 scan_out[0]       57.9 scan_out[2]        230.7 to 305.2   -2.4          -2.6     +14.9
+shift  FF      scan out  clk_ring  1      5599.3 scan_out[3]       78.1 scan_out[3]        135.9 to 158.4   -2.3          -2.7     +4.9
 =====  ======  ========  ========  =====  =======================  ======================  ===============  ============  =======  =============
 
 =====  ======  =====  ========  ==========  =========
 mode   corner  chain  clock     setup room  hold room
 =====  ======  =====  ========  ==========  =========
-func   SS      ring   clk_ring  9085.0      190.0
-func   FF      ring   clk_ring  9367.8      91.7
-shift  SS      ring   clk_ring  9085.0      190.0
-shift  FF      ring   clk_ring  9367.8      91.7
+func   SS      ring   clk_ring  9109.2      190.0
+func   FF      ring   clk_ring  9398.9      84.8
+shift  SS      ring   clk_ring  9109.2      190.0
+shift  FF      ring   clk_ring  9398.9      84.8
 =====  ======  =====  ========  ==========  =========
+
 
 Pins
 ----
@@ -253,86 +256,86 @@ east sides, x on the north and south sides.
 ================  =====  =========  =====  =============
 pin               side   direction  layer  position (um)
 ================  =====  =========  =====  =============
-clk_mod           west   input      M4     93.996
-rst_mod_n         west   input      M4     94.092
-mod_data[3]       west   input      M4     95.148
-mod_data[6]       west   input      M4     95.244
-mod_data[0]       west   input      M4     95.340
-mod_data[2]       west   input      M4     95.532
-mod_data[5]       west   input      M4     95.628
-mod_data[1]       west   input      M4     95.724
-mod_data[4]       west   input      M4     95.820
-mod_data[7]       west   input      M4     99.372
-mod_data[13]      west   input      M4     109.548
-mod_data[12]      west   input      M4     109.932
-mod_data[14]      west   input      M4     111.084
-mod_data[15]      west   input      M4     113.004
-mod_data[11]      west   input      M4     133.932
-mod_data[9]       west   input      M4     134.028
-mod_data[8]       west   input      M4     134.220
-mod_data[10]      west   input      M4     134.700
-ring_out_data[4]  north  output     M5     84.876
-rst_ring_n        north  input      M5     86.796
-ring_out_data[5]  north  output     M5     88.524
-ring_out_data[6]  north  output     M5     89.388
-ring_out_data[3]  north  output     M5     90.348
-ring_in_strobe    north  input      M5     91.116
-ring_out_data[7]  north  output     M5     91.500
-ring_out_strobe   north  output     M5     91.692
-ring_out_data[0]  north  output     M5     94.860
+clk_mod           west   input      M4     94.092
+rst_mod_n         west   input      M4     94.188
+mod_data[1]       west   input      M4     94.764
+mod_data[0]       west   input      M4     94.860
+mod_data[2]       west   input      M4     94.956
+mod_data[3]       west   input      M4     95.340
+mod_data[7]       west   input      M4     97.932
+mod_data[4]       west   input      M4     99.180
+mod_data[5]       west   input      M4     99.564
+mod_data[6]       west   input      M4     99.756
+mod_data[15]      west   input      M4     118.476
+mod_data[12]      west   input      M4     118.668
+mod_data[13]      west   input      M4     118.860
+mod_data[14]      west   input      M4     119.052
+mod_data[8]       west   input      M4     135.756
+mod_data[10]      west   input      M4     136.140
+mod_data[9]       west   input      M4     136.620
+mod_data[11]      west   input      M4     137.388
+ring_out_data[4]  north  output     M5     85.356
+ring_out_data[5]  north  output     M5     85.644
+ring_out_data[7]  north  output     M5     86.508
+ring_out_data[6]  north  output     M5     86.796
+ring_in_strobe    north  input      M5     87.372
+ring_out_strobe   north  output     M5     87.852
+ring_out_data[3]  north  output     M5     88.620
+ring_out_data[0]  north  output     M5     95.244
+ring_in_data[7]   north  input      M5     96.108
 ring_out_data[1]  north  output     M5     96.204
-ring_out_data[2]  north  output     M5     96.396
-ring_in_data[7]   north  input      M5     96.684
-ring_in_data[6]   north  input      M5     97.260
-ring_in_data[5]   north  input      M5     97.356
-ring_in_data[3]   north  input      M5     97.452
+rst_ring_n        north  input      M5     96.972
+ring_out_data[2]  north  output     M5     97.068
+ring_in_data[3]   north  input      M5     97.260
+ring_in_data[6]   north  input      M5     97.356
+ring_in_data[5]   north  input      M5     97.452
 ring_in_data[2]   north  input      M5     97.548
 ring_in_data[1]   north  input      M5     97.644
 clk_ring          north  input      M5     97.740
-ring_in_data[0]   north  input      M5     100.524
-ring_in_data[4]   north  input      M5     100.620
-bb_i[5]           east   output     M4     74.124
-bb_i[6]           east   output     M4     74.220
-bb_i[7]           east   output     M4     74.412
-bb_i[8]           east   output     M4     74.700
+ring_in_data[0]   north  input      M5     98.604
+ring_in_data[4]   north  input      M5     100.524
+bb_i[5]           east   output     M4     73.836
+bb_i[6]           east   output     M4     73.932
+bb_i[9]           east   output     M4     74.220
+bb_i[7]           east   output     M4     74.316
+bb_i[8]           east   output     M4     75.084
 bb_i[10]          east   output     M4     75.180
-bb_i[9]           east   output     M4     75.756
-bb_i[11]          east   output     M4     75.852
-bb_i[13]          east   output     M4     76.620
-bb_i[14]          east   output     M4     76.716
-bb_i[12]          east   output     M4     76.908
-bb_i[1]           east   output     M4     77.196
-bb_i[2]           east   output     M4     77.388
-bb_i[4]           east   output     M4     77.484
-bb_i[0]           east   output     M4     77.580
-bb_i[3]           east   output     M4     77.772
+bb_i[14]          east   output     M4     75.948
+bb_i[12]          east   output     M4     76.044
+bb_i[13]          east   output     M4     76.716
+bb_i[0]           east   output     M4     76.908
+bb_i[4]           east   output     M4     77.004
+bb_i[11]          east   output     M4     77.100
+bb_i[1]           east   output     M4     77.292
+bb_i[3]           east   output     M4     77.676
+bb_i[2]           east   output     M4     78.444
 bb_valid          east   output     M4     80.748
-bb_q[10]          east   output     M4     81.036
-bb_q[11]          east   output     M4     81.132
-bb_q[14]          east   output     M4     81.228
-bb_q[15]          east   output     M4     81.324
-bb_q[12]          east   output     M4     81.516
-bb_q[13]          east   output     M4     81.612
-bb_q[9]           east   output     M4     81.708
-bb_q[8]           east   output     M4     81.804
-bb_q[1]           east   output     M4     81.900
-bb_q[4]           east   output     M4     81.996
-bb_q[2]           east   output     M4     82.092
-bb_q[5]           east   output     M4     82.188
-bb_q[7]           east   output     M4     82.284
-bb_q[0]           east   output     M4     82.380
-bb_q[3]           east   output     M4     82.476
-bb_i[15]          east   output     M4     82.572
+bb_q[15]          east   output     M4     81.228
+bb_q[12]          east   output     M4     81.324
+bb_q[11]          east   output     M4     81.420
+bb_q[13]          east   output     M4     81.516
+bb_q[10]          east   output     M4     81.612
+bb_q[14]          east   output     M4     81.708
+bb_i[15]          east   output     M4     81.804
+bb_q[8]           east   output     M4     81.900
+bb_q[5]           east   output     M4     81.996
+bb_q[0]           east   output     M4     82.092
+bb_q[7]           east   output     M4     82.188
+bb_q[1]           east   output     M4     82.284
+bb_q[4]           east   output     M4     82.380
+bb_q[9]           east   output     M4     82.668
+bb_q[3]           east   output     M4     82.764
 bb_q[6]           east   output     M4     82.860
-bb_clk            east   output     M4     89.484
-scan_out[0]       south  output     M5     5.004
-scan_in[0]        south  input      M5     5.100
+bb_q[2]           east   output     M4     83.244
+bb_clk            east   output     M4     88.812
+scan_in[0]        south  input      M5     5.004
+scan_out[0]       south  output     M5     33.420
 scan_out[3]       south  output     M5     76.332
 scan_out[1]       south  output     M5     76.428
 scan_en           south  input      M5     76.524
 scan_in[1]        south  input      M5     76.620
 scan_in[3]        south  input      M5     76.716
-scan_mode         south  input      M5     102.252
+scan_mode         south  input      M5     102.060
 scan_out[2]       south  output     M5     147.564
 scan_in[2]        south  input      M5     147.660
 ================  =====  =========  =====  =============
@@ -347,7 +350,7 @@ every strap, from M8, which is free over the block. Nothing of the block lies
 above M7.
 
 Signoff measured a static drop of 0.63% (4.39 mV at 0.7 V) inside the block
-on run 14, fed ideally at every M7 strap, against the 2.5% limit per rail,
+on run 16, fed ideally at every M7 strap, against the 2.5% limit per rail,
 with the power of the workload's full-load window (run 10 gave 0.38% on the
 average over the whole workload). The drops of the levels add, so the top's
 grid may drop at most 1.87% down to the straps. The 0.63% rests on the
@@ -480,6 +483,22 @@ Where hold margin at the west and north pins is small (the worst hold slack
 of mod in and ring in at FF), the top should be timed flat, with the
 netlist, SPEF and SDC views.
 
+Spare cells
+-----------
+
+The block carries 1,120 spare cells in 80 clusters on a 10 x 8 grid, each
+cluster with two flops, NAND2, NOR2, inverters, a buffer, AOI22, OAI22, XOR2
+and its own tie cells (the specification, Floorplan). Their inputs are tied,
+their outputs open and the flops' clocks tied low, so they add only leakage
+and need nothing from the top. ``views/marina_ddc_spare_map.csv`` gives each
+spare's master and place, and ``views/marina_ddc_spare_clusters.csv`` the
+nearest leaf buffer of every clock branch to each cluster, for a change that
+needs a clocked flop. A change to the block after its base layers are made
+goes through ``make metal-eco`` on the block's signed-off database, and
+``make metal-eco-compare`` shows that the base layers stayed as they were.
+Such a change keeps the abstract's outline and pins but needs new timing
+views and a new sign-off of the block.
+
 Estimates
 ---------
 
@@ -489,7 +508,7 @@ figures rest on them and are estimates:
 * every path through an SRAM and the clock arrival at the SRAM clock pins,
   timed with the 10% derate on the macros;
 * the power of the block: macro power is the requirements' stated figure,
-  and signoff's power figure (56.57 mW at TT in run 14's full-load window)
+  and signoff's power figure (56.57 mW at TT in run 16's full-load window)
   also counts the macros' own power views (16.79 mW on top of the stated
   22.0 mW);
 * the static drop of 0.63%.
@@ -500,7 +519,7 @@ none of them passes through an SRAM.
 Power
 -----
 
-Power of run 14's database (mW), from the idle run (path parked, clk_mod
+Power of run 16's database (mW), from the idle run (path parked, clk_mod
 running, ring idle) and from the sustained workload, computed by
 ``scripts/power_ratio.sh`` on the routed netlist with signoff's parasitics.
 The macros' figure is the one that the requirements state for each macro
@@ -517,8 +536,8 @@ at every corner and in idle; it is an estimate.
      - 17.78 (signoff's full-load window)
      - 14.68 (the workload's own window)
    * - standard cells, idle
-     - 0.264
-     - 0.877
+     - 0.265
+     - 0.882
    * - macros, stated
      - 22.0
      - 22.0
@@ -526,11 +545,11 @@ at every corner and in idle; it is an estimate.
      - 39.78
      - 36.68
    * - idle, cells and stated macros
-     - 22.26
+     - 22.27
      - 22.88
    * - idle share of standard-cell power (target at most 15%)
-     - 1.48%
-     - 5.98%
+     - 1.49%
+     - 6.01%
 
 The supply budget at the top should take the full-load figure with the
 macros' own power views as well (signoff's 56.57 mW at TT), until the SRAMs

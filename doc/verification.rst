@@ -409,7 +409,7 @@ Each check was seen to fail on the bad input in the table.
        halos and the root gates, every logic cell within 15 um of a
        cluster centre
      - ``openroad -exit -python scripts/spare_cells.py 6_final.odb``
-     - ``3_place.odb`` of commit a7b590a with ``spare_3_4_nand_0/A`` moved
+     - run 15's ``3_place.odb`` with ``spare_3_4_nand_0/A`` moved
        to a live net, or with ``spare_5_2_xor2`` removed
      - ``spare_3_4_nand_0/A is on u_align_a/_0127_, planned
        spare_3_4_high``, or ``spare_5_2_xor2 is missing``, then
@@ -494,7 +494,7 @@ clearance cannot be judged on it. A missing database gives ``FAIL cannot
 read``, and on a truncated one OpenROAD aborts, which ``scripts/measure.sh``
 reports by its exit code (134).
 
-Further copies of the placed database of commit a7b590a, each with one
+Further copies of run 15's placed database, each with one
 fault, were caught as well: a spare output driving a logic input
 (``spare_6_5_inv_0/Y drives spare_output_probe, which has 1 load``), a spare
 cell set to PLACED, a NOR2x2 in place of a NOR2x1, an extra
@@ -508,18 +508,18 @@ to 1 um from the root gates.
    * - database
      - figures
      - result, run time
-   * - ECO'd ``6_final.odb`` of commit a7b590a
+   * - ECO'd ``6_final.odb`` of run 16 (run 15's is the same)
      - 80 clusters of 1,120 cells. Over 108,554 logic cells the median is
        7.35 um and the worst 15.12 um
        (``u_decimator/u_coefficient_port/place4572`` at 103.57, 75.73 um,
        nearest cluster ``spare_4_4``), by Manhattan measure 9.23 and
        20.12 um. The root gates are 11.13 um from the nearest spare.
      - FAIL, one cell beyond 15 um, 10 s
-   * - ``3_place.odb`` of commit a7b590a
+   * - ``3_place.odb`` of run 15
      - 103,396 logic cells, median 7.39 um, the same worst cell, by
        Manhattan measure 9.29 and 20.12 um
      - FAIL, one cell beyond 15 um, 5 s
-   * - ``3_place.odb`` of commits 42968b6 and 6477ba8
+   * - ``3_place.odb`` of run 15's first two commits, 42968b6 and 6477ba8
      - the same placement and figures
      - FAIL, 160 tie nets named after their tie cells, with 160 open
        flop clock pins in 42968b6, and the same cell beyond 15 um, 5 to 7 s
@@ -567,10 +567,12 @@ an estimate.
 Results on the routing trial
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of the signed-off layout are in the record of run 14, the
-release run, in runs/: there ``scripts/measure.sh`` printed ``6 passed, 0
-failed``, the four-state bench and the scan shift through all four chains
-passing on the routed netlist. The figures below come from the routing trial (run 07, ``6_final.odb`` with
+The figures of the signed-off layout are in the records of the release
+runs in runs/. In run 14 (release 1.0) ``scripts/measure.sh`` printed ``6
+passed, 0 failed``. In run 16 (release 1.1) it printed ``6 passed, 1
+failed``, the spare-cell distance missing its limit by 0.12 um, with the
+four-state bench and the scan shift through all four chains passing on the
+routed netlist. The figures below come from the routing trial (run 07, ``6_final.odb`` with
 its own ``6_final.spef``), not from a sign-off database. Its placement is
 older than the main flow's and its scan inputs drive no pin. The scan shift
 was therefore also run on the main flow's placed database, whose chains are

@@ -172,6 +172,30 @@ hold slack. Placed figures use ideal clocks.
      - 0 (signoff drc)
      - 13,757.8; 56.9% utilization
 
+   * - 15
+     - spare cells in the flow: development run from run 14's synthesis and
+       floorplan, with three stops (open spare clock pins, a root gate on an
+       end cap, tie nets named as their cells)
+     - filled GDS, views; signoff 27 passed, rebuilt and record failed
+       (views and figures of release 1.0 committed then)
+     - +97.0 (signoff, SS)
+     - 0
+     - +32.8 SS, +9.6 FF (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 13,890.5; 57.4% utilization
+
+   * - 16
+     - release run of release 1.1: make signoff from a clean clone of
+       a7b590a, brought to 425c852 and 673e247 on the way
+     - filled GDS, views; SIGNOFF PASS, --release PASS, project checks 6 of 7 (spare distance), views read-back pass; metal-only ECO trial on its database
+     - +97.0 (signoff, SS)
+     - 0
+     - +32.8 SS, +9.6 FF (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 13,890.5; 57.4% utilization
+
 Records:
 
 * ``01_first_synthesis.rst``
@@ -189,3 +213,6 @@ Records:
 * ``13_clean_checkout_signoff.rst``
 * ``14_release_run.rst`` (with ``14_views_comparison.rst``, the read-back
   of the timing models)
+* ``15_spare_cells.rst``
+* ``16_release_run.rst`` (with ``16_metal_eco_trial.rst``, the trial of the
+  metal-only ECO stage)

@@ -2,16 +2,16 @@ name,figure,value
 marina_ddc,bench_full_load_end_ns,13472.9
 marina_ddc,bench_full_load_start_ns,11453.1
 marina_ddc,bench_full_rate_cycles_per_sample,32
-marina_ddc,cell_area_um2,13757.8
+marina_ddc,cell_area_um2,13890.5
 marina_ddc,core_area_um2,29560.7
 marina_ddc,die_area_um2,30477.3
 marina_ddc,excepted_endpoints,188
 marina_ddc,exceptions,20
-marina_ddc,hold_slack_ns,0.008912
+marina_ddc,hold_slack_ns,0.009613
 marina_ddc,max_delays_ns,2.2889
 marina_ddc,period_ns,0.8889
-marina_ddc,power_mw,56.5723
-marina_ddc,setup_slack_ns,0.118487
+marina_ddc,power_mw,56.5722
+marina_ddc,setup_slack_ns,0.097045
 marina_ddc,synth_cells,106801
 marina_ddc,timed_endpoints,27563
-marina_ddc,wire_length_um,407095
+marina_ddc,wire_length_um,406992
