@@ -33,41 +33,43 @@ ORFS4 = $(ORFS) NUM_CORES=4
 # leaves them alone after a fresh checkout too.
 STAGE = $(PYTHON_EXE) scripts/stage_stamp.py --project $(CURDIR) --cores "$(CORES)"
 
-.PHONY: synth floorplan place global-place cts route final eco stale clean-stale
+# BASE LAYERS
 
-synth:
-	$(STAGE) synth -- $(ORFS)
+# Release 1.2 changes metal only. Its base is release 1.1's layout, which that
+# release's own tree (flow, constraints and RTL) builds, taken from git, so
+# that a change in rtl/ starts no synthesis of the base. The stages run in
+# that tree and write to this work area.
+BASE_COMMIT = 673e2476b90b8c5a97deada68bbad3421ed445c4
+BASE_TREE   = $(CURDIR)/build/base_tree
+BASE        = $(MAKE) --no-print-directory -C $(BASE_TREE) WORK_HOME=$(WORK_HOME)
 
-floorplan:
-	$(STAGE) floorplan -- $(ORFS)
+.PHONY: base-tree synth floorplan place global-place cts route final eco stale clean-stale
 
-place:
-	$(STAGE) place -- $(ORFS)
+base-tree:
+	@git -C $(CURDIR) cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null \
+		|| { echo "base-tree: commit $(BASE_COMMIT) is not in this clone's history"; exit 1; }
+	@if [ "$$(cat $(BASE_TREE)/.base_commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+		rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) \
+		&& git -C $(CURDIR) archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE) \
+		&& echo $(BASE_COMMIT) > $(BASE_TREE)/.base_commit \
+		&& echo "base-tree: release 1.1 tree at $(BASE_TREE)"; \
+	fi
 
-# CI stops after global placement, where the scan chains are stitched
-global-place:
-	$(STAGE) place --goal 3_3_place_gp -- $(ORFS)
+synth floorplan place global-place cts route final eco stale clean-stale: base-tree
+	$(BASE) $@
 
-cts: place
-	$(STAGE) cts -- $(ORFS)
+# PROOF NETLIST
 
-route: cts
-	$(STAGE) route -- $(ORFS)
+# signoff's equiv compares the ECO'd layout with a synthesis of this tree's
+# RTL, made by the same flow settings in a work area of its own and used for
+# nothing else
+PROOF_HOME = $(CURDIR)/build/proof
+PROOF      = $(PROOF_HOME)/results/asap7/marina_ddc/base
 
-final: route
-	$(STAGE) finish -- $(ORFS)
+.PHONY: proof-synth
 
-# Which stages are current, and which would be rebuilt and why
-# The routed database gets its last repairs by ECO (flow/eco/repair.tcl) in a flow
-# variant of its own, which ORFS then fills and finishes
-eco: final
-	bash flow/eco/eco.sh $(WORK_HOME) $(ORFS) NUM_CORES=8
-
-stale:
-	$(STAGE) finish --report -- $(ORFS)
-
-clean-stale:
-	$(STAGE) finish --no-run -- $(ORFS)
+proof-synth:
+	$(STAGE) synth -- $(ORFS) WORK_HOME=$(PROOF_HOME)
 
 # METAL-ONLY ECO
 
