@@ -176,11 +176,12 @@ Bits not named in a register read as 0.
 =======  ===============  ======  ======  =============================================
 address  name             access  reset   fields
 =======  ===============  ======  ======  =============================================
-0x00     ID               R       0xDDC1  constant
+0x00     ID               R       0xDDC2  constant, 0xDDC1 in release 1.1
 0x01     CONTROL          RW      0x0000  [0] run, [1] estimator enable, [7:4] profile
 0x02     STATUS           R/W1C   0x0000  [0] running (R), [1] estimator busy (R),
                                           [2] coefficient access refused (W1C),
-                                          [3] estimator access refused (W1C)
+                                          [3] estimator access refused (W1C),
+                                          [4] output clipped (W1C)
 0x03     COMMAND          W       0x0000  [0] estimator trigger, [1] coefficient read,
                                           reads as 0
 0x04     COEF_ADDRESS     RW      0x0000  [6:0] word address, [7] bank
@@ -209,6 +210,18 @@ address  name             access  reset   fields
 The reset values of GAIN to TAP3 and ITERATIONS are those of the estimator,
 which the register file reads back live. Writing 1 to a STATUS refused bit
 clears it, and writing 0 leaves it.
+
+STATUS bit 4 is set by every output sample that was clipped in I or Q, that
+is whose rounded value lay outside -32768..32767 and was saturated to 0x8000
+or 0x7FFF (marina_ddc specification, section Output). A sample that rounds to
+exactly 0x8000 or 0x7FFF is not clipped and leaves the bit alone. The bit is
+set at the edge that raises bb_valid for the sample and holds until a STATUS
+write with bit 4 at 1 clears it. A write with bit 4 at 0 leaves it. If a
+clipped sample and the clearing write fall on the same edge, the set wins and
+the bit reads 1. The clear works while the path is parked too, because the
+flag is clocked by the control branch, which runs for every ring access. ID
+reads 0xDDC2 from release 1.2 on, so software can tell the revision that has
+the flag from release 1.1, whose STATUS bit 4 always reads 0.
 
 Control
 ~~~~~~~

@@ -20,6 +20,7 @@ module decimator #(
     output logic [15:0] bb_i,
     output logic [15:0] bb_q,
     output logic        bb_valid,
+    output logic        output_clipped,
     output logic        frame_last
 );
 
@@ -153,7 +154,8 @@ module decimator #(
         .total_q  (total_q),
         .bb_i     (bb_i),
         .bb_q     (bb_q),
-        .bb_valid (bb_valid)
+        .bb_valid (bb_valid),
+        .clipped  (output_clipped)
     );
 
 endmodule

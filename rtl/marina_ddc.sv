@@ -238,6 +238,7 @@ module marina_ddc (
     logic [63:0] coef_write_data;
     logic [63:0] coef_read_data;
     logic        coef_done;
+    logic        output_clipped;
 
     decimator u_decimator (
         .clk_quarter      (clk_quarter),
@@ -258,6 +259,7 @@ module marina_ddc (
         .bb_i             (bb_i),
         .bb_q             (bb_q),
         .bb_valid         (bb_valid),
+        .output_clipped   (output_clipped),
         .frame_last       (frame_last)
     );
 
@@ -347,7 +349,8 @@ module marina_ddc (
         .state_increment   (state_increment),
         .taps              (new_taps),
         .est_busy          (est_busy),
-        .est_iterations    (est_iterations)
+        .est_iterations    (est_iterations),
+        .output_clipped    (output_clipped)
     );
 
     ring_node u_ring_node (

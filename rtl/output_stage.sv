@@ -7,7 +7,8 @@ module output_stage (
     input  logic signed [44:0] total_q,
     output logic [15:0]        bb_i,
     output logic [15:0]        bb_q,
-    output logic               bb_valid
+    output logic               bb_valid,
+    output logic               clipped      // strobe with I or Q saturated
 );
 
     // ROUND AND SATURATE
@@ -23,6 +24,15 @@ module output_stage (
             round_saturate = rounded[15:0];
         end
     endfunction
+
+    // A sample that rounds exactly to full scale is not clipped
+    function automatic logic saturates(input logic signed [44:0] total);
+        logic signed [26:0] rounded;
+        rounded   = 27'((total + (45'sd1 <<< 17)) >>> 18);
+        saturates = (rounded > 27'sd32767) || (rounded < -27'sd32768);
+    endfunction
+
+    assign clipped = strobe && (saturates(total_i) || saturates(total_q));
 
     // OUTPUT REGISTERS
 

@@ -35,10 +35,11 @@ module register_file (
     input  logic [23:0] state_increment,
     input  logic [63:0] taps,
     input  logic        est_busy,
-    input  logic [15:0] est_iterations
+    input  logic [15:0] est_iterations,
+    input  logic        output_clipped
 );
 
-    localparam logic [15:0] ID_VALUE = 16'hDDC1;
+    localparam logic [15:0] ID_VALUE = 16'hDDC2;
 
     localparam logic [6:0] ADDRESS_ID             = 7'h00;
     localparam logic [6:0] ADDRESS_CONTROL        = 7'h01;
@@ -88,6 +89,7 @@ module register_file (
     logic [15:0] register_value;
     logic        coef_refused;
     logic        est_refused;
+    logic        clipped;
     logic [7:0]  coef_pointer;            // {bank, word address}
     logic [15:0] coef_data [4];
     logic [7:0]  offset_high;
@@ -120,7 +122,7 @@ module register_file (
         case (access_address)
             ADDRESS_ID:             register_value = ID_VALUE;
             ADDRESS_CONTROL:        register_value = {8'd0, profile, 2'd0, est_enable, run};
-            ADDRESS_STATUS:         register_value = {12'd0, est_refused, coef_refused, est_busy, running_q};
+            ADDRESS_STATUS:         register_value = {11'd0, clipped, est_refused, coef_refused, est_busy, running_q};
             ADDRESS_COEF_ADDRESS:   register_value = {8'd0, coef_pointer};
             ADDRESS_COEF_DATA0:     register_value = coef_data[0];
             ADDRESS_COEF_DATA1:     register_value = coef_data[1];
@@ -262,6 +264,19 @@ module register_file (
             if ((state_commit || trigger) && !run) begin
                 est_refused <= 1'b1;
             end
+        end
+    end
+
+    // OUTPUT CLIP FLAG
+
+    // A set on the edge of a clear wins, so that no clip goes unreported
+    always_ff @(posedge clk) begin
+        if (!rst_local_n) begin
+            clipped <= 1'b0;
+        end else if (output_clipped) begin
+            clipped <= 1'b1;
+        end else if ((phase == PERFORM) && write_status && access_data[4]) begin
+            clipped <= 1'b0;
         end
     end
 
