@@ -260,6 +260,14 @@ bb_clk is a 50% duty copy of the quarter-rate clock made by a register on the
 full-rate branch near the east edge. It rises three clk_mod periods after the
 quarter-rate edge that launches the data.
 
+A sample is clipped when ``round_18`` of its total lies outside -32768..32767
+in either rail, so that ``sat16`` changes it. A total that rounds to exactly
+-32768 or 32767 is not clipped. The rounding's carry counts, so a total just
+below 32767.5 times 2^18 is not clipped and one at it is. Every clipped
+sample sets the output clip flag (STATUS bit 4 in the register map) at the
+edge that raises bb_valid for it. The flag holds until software clears it,
+and a set on the same edge as a clear wins, so no clip goes unreported.
+
 After reset and after every wake, bb_valid stays low for the first 16 frames
 (the flush count), which covers the CIC, the correction, the half-band and the
 eight frames of the decimator. The delay banks cannot be cleared, so this is
@@ -549,6 +557,36 @@ step. The scripts of the clock tree and the ECO repair pass over every
 instance named ``spare_*``. ``make spare-map`` lists every spare with its
 place in ``views/marina_ddc_spare_map.csv``, and for each cluster the nearest
 leaf buffer of every clock branch in ``views/marina_ddc_spare_clusters.csv``.
+
+Metal-only releases
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 on, the layout is release 1.1's base layers with a
+metal-only change on top, and the RTL describes the changed function. A change
+in ``rtl/`` must therefore never start a new synthesis of the base. ``make
+base-tree`` takes release 1.1's own tree, commit 673e247 with its flow,
+constraints and RTL, out of git into ``build/base_tree``, and every flow stage
+up to ``make eco`` runs there, writing to this tree's work area. A clean clone
+holds that commit, so no kept build area is needed, and a clone without it
+stops with an error. The base's stage stamps are those of release 1.1, and its
+ECO'd database must equal release 1.1's byte for byte (SHA-256 c4fbcb08 of
+``6_final.odb``, as runs 15 and 16 made it). The GDS carries a date in its
+header, so it is compared with release 1.1's by an XOR of every layer.
+
+``make metal-eco`` applies the release's edit list (``eco/release-1.2.edits``)
+to the base in a work area of its own, and its database is the one that is
+signed off. signoff's ``rtl`` check compares it with this tree's RTL, and
+``equiv`` with ``make proof-synth``, a synthesis of this tree's RTL by the same
+flow settings that is made for that proof alone. ``[frozen]`` base_layers holds
+every cell and its place to the base, and the GDS XOR of ``make signoff``
+checks every layer below M2 and names the routing and via layers that changed.
+
+Release 1.2 changes the function by the output clip flag (section Output) and
+the new ID. Each rail's clip is decided from the total register's bits 33 to
+44 and the rounding carry out of bits 17 to 32, which the saturation logic
+already forms, so the change takes 51 spare gates and one spare flop in 11
+clusters beside the total registers and the register file
+(``doc/eco-1.2.rst``).
 
 Constraints
 -----------
