@@ -40,6 +40,7 @@ PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 problems = []
 kinds = Counter()
+listed = {}   # instance to {pin: net name, or None for a pin left open} after the edit list
 
 
 def problem(kind, message):
@@ -78,6 +79,45 @@ def gap(first, second):
     return (dx * dx + dy * dy) ** 0.5
 
 
+# EDIT LIST
+
+def read_edits(path):
+    """Net of every pin that the edit list rewires, as the list leaves it."""
+    pins = defaultdict(dict)
+    edits = 0
+    for number, line in enumerate(open(path), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        fields = text.split()
+        shape = (fields[0], len(fields))
+        if shape == ("connect", 4):
+            pins[fields[1]][fields[2]] = fields[3]
+        elif shape == ("disconnect", 3):
+            pins[fields[1]][fields[2]] = None
+        elif shape != ("create_net", 2):
+            fail(f"{path} line {number} not understood: {text}")
+        edits += 1
+    if not edits:
+        fail(f"no edit in {path}")
+    return dict(pins)
+
+
+def check_listed(inst, pin):
+    """Holds a rewired pin to the net that the edit list leaves it on."""
+    name = inst.getName()
+    planned = listed[name][pin]
+    iterm = inst.findITerm(pin)
+    if iterm is None:
+        problem("not as listed", f"{name} has no pin {pin}, which the edit list rewires")
+        return
+    net = iterm.getNet()
+    actual = net.getName() if net is not None else None
+    if actual != planned:
+        problem("not as listed", f"{name}/{pin} is {'on ' + actual if actual else 'open'}, "
+                                 f"the edit list leaves it {'on ' + planned if planned else 'open'}")
+
+
 # COUNT AND MIX
 
 def find_clusters(block):
@@ -111,18 +151,22 @@ def find_clusters(block):
 # TIES AND OUTPUTS
 
 def tie_nets(prefix, cells):
-    """The net of each tie cell, held to carry only its own cluster's inputs."""
+    """The net of each tie cell, held to carry only its own cluster's inputs and the pins listed on it."""
     nets = {}
     for level, cell in TIES.items():
         if cell not in cells:
             continue
         outputs = signal_pins(cells[cell], "OUTPUT")
         net = outputs[0].getNet() if len(outputs) == 1 else None
+        rewired = len(outputs) == 1 and outputs[0].getMTerm().getName() in listed.get(f"{prefix}_{cell}", {})
+        if rewired:
+            check_listed(cells[cell], outputs[0].getMTerm().getName())
         if net is None:
-            problem("tie net", f"{prefix}_{cell} drives no net")
+            if not rewired:
+                problem("tie net", f"{prefix}_{cell} drives no net")
             continue
         nets[level] = net
-        if net.getName() != f"{prefix}_{level}":
+        if net.getName() != f"{prefix}_{level}" and not rewired:
             problem("tie net", f"{prefix}_{cell} drives {net.getName()}, not {prefix}_{level}")
         if not net.isDoNotTouch():
             problem("not do-not-touch", f"net {net.getName()} is not marked do-not-touch")
@@ -133,6 +177,9 @@ def tie_nets(prefix, cells):
             if inst.getId() == cells[cell].getId():
                 continue
             own = any(inst.getId() == other.getId() for other in cells.values())
+            pin = iterm.getMTerm().getName()
+            if listed.get(inst.getName(), {}).get(pin, "") == net.getName():
+                continue
             if iterm.getMTerm().getIoType() != "INPUT" or not own:
                 problem("tie net", f"net {net.getName()} reaches {inst.getName()}/{iterm.getMTerm().getName()}")
     return nets
@@ -143,8 +190,13 @@ def check_pins(prefix, cells, nets):
         if cell in TIES.values():
             continue
         high = CLUSTER[cell][1]
+        rewired = listed.get(inst.getName(), {})
+        for pin in sorted(rewired):
+            check_listed(inst, pin)
         for iterm in signal_pins(inst, "INPUT"):
             pin = iterm.getMTerm().getName()
+            if pin in rewired:
+                continue
             level = "high" if pin in high else "low"
             net = iterm.getNet()
             if net is None:
@@ -153,7 +205,7 @@ def check_pins(prefix, cells, nets):
                 problem("input on another net", f"{inst.getName()}/{pin} is on {net.getName()}, planned {prefix}_{level}")
         for iterm in signal_pins(inst, "OUTPUT"):
             net = iterm.getNet()
-            if net is None:
+            if net is None or iterm.getMTerm().getName() in rewired:
                 continue
             loads = len(net.getITerms()) + len(net.getBTerms()) - 1
             if loads > 0:
@@ -278,12 +330,17 @@ def main():
     parser.add_argument("database", help="placed OpenROAD database (.odb)")
     parser.add_argument("--config", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "config.mk"),
                         help="flow settings with the macro halo")
+    parser.add_argument("--edits", help="metal-only edit list (eco/NAME.edits) whose spare cells are in use")
     arguments = parser.parse_args()
     if not os.path.isfile(arguments.database):
         fail(f"cannot read {arguments.database}")
     if not os.path.isfile(arguments.config):
         fail(f"cannot read {arguments.config}")
     halo_x, halo_y = read_halo(arguments.config)
+    if arguments.edits:
+        if not os.path.isfile(arguments.edits):
+            fail(f"cannot read {arguments.edits}")
+        listed.update(read_edits(arguments.edits))
 
     db = odb.dbDatabase.create()
     odb.read_db(db, arguments.database)
@@ -296,6 +353,22 @@ def main():
     complete = sum(len(cells) == len(CLUSTER) for cells in clusters.values())
     print(f"{len(spares)} spare cells in {len(clusters)} clusters, {complete} of them complete "
           f"(planned {GRID_COLUMNS * GRID_ROWS} clusters of {len(CLUSTER)} cells)")
+    names = {inst.getName() for inst in spares}
+    in_use = {name for name in listed if name in names}
+    for pins in listed.values():
+        for planned in pins.values():
+            net = block.findNet(planned) if planned else None
+            for iterm in net.getITerms() if net else []:
+                if iterm.isOutputSignal() and iterm.getInst().getName() in names:
+                    in_use.add(iterm.getInst().getName())
+    in_use = sorted(in_use)
+    if arguments.edits:
+        for name in sorted(listed):
+            if name.startswith("spare_") and name not in names:
+                problem("not as listed", f"the edit list rewires {name}, which is not a spare cell here")
+        others = sum(len(pins) for name, pins in listed.items() if not name.startswith("spare_"))
+        print(f"edit list {arguments.edits}: {len(in_use)} spare {'cell' if len(in_use) == 1 else 'cells'} in use "
+              f"({', '.join(in_use) or 'none'}), {others} {'pin' if others == 1 else 'pins'} of other cells not checked here")
     for prefix, cells in sorted(clusters.items()):
         check_pins(prefix, cells, tie_nets(prefix, cells))
     if spares:
@@ -303,6 +376,8 @@ def main():
     figures = measure_distance(block, clusters)
 
     summary = f"{len(clusters)} clusters, {len(spares)} cells"
+    if arguments.edits:
+        summary += f" ({len(in_use)} in use by {arguments.edits})"
     if figures:
         summary += f", median {figures[0]:.2f} um and worst {figures[1]:.2f} um to a cluster centre (limit {DISTANCE_LIMIT:.1f} um)"
     if problems:

@@ -58,16 +58,20 @@ proc find_pin {block number instance pin} {
     return $iterm
 }
 
-# Pins that drive a net: instance outputs and inouts, and input ports
-proc driver_count {net} {
+# Drivers are instance outputs and input ports, loads are instance inputs and
+# output ports. An inout counts as both.
+proc pin_count {net role} {
+    set directions [dict create \
+        driver {iterm {OUTPUT INOUT} bterm {INPUT INOUT}} \
+        load {iterm {INPUT INOUT} bterm {OUTPUT INOUT}}]
     set count 0
     foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] in {OUTPUT INOUT}} {
+        if {[$iterm getIoType] in [dict get $directions $role iterm]} {
             incr count
         }
     }
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] in {INPUT INOUT}} {
+        if {[$bterm getIoType] in [dict get $directions $role bterm]} {
             incr count
         }
     }
@@ -88,6 +92,7 @@ proc clear_mark {object} {
 
 set marked {}
 set touched {}
+set rewired {}
 
 global_route -start_incremental
 
@@ -111,6 +116,7 @@ foreach {number fields} $edits {
             clear_mark [$iterm getInst]
             clear_mark $net
             $iterm disconnect
+            lappend rewired $first
             lappend touched [$net getName]
             puts "metal_eco: $first/$second disconnected from [$net getName]"
         }
@@ -129,6 +135,7 @@ foreach {number fields} $edits {
             clear_mark [$iterm getInst]
             clear_mark $net
             $iterm connect $net
+            lappend rewired $first
             lappend touched $third
             puts "metal_eco: $first/$second connected to $third"
         }
@@ -141,17 +148,36 @@ foreach object $marked {
 
 # NET CHECKS
 
+# Every fault is listed before the refusal, and the refusal comes before
+# global_route -end_incremental, so a bad list never reaches the router
+set faults 0
 set touched [lsort -unique $touched]
 foreach name $touched {
     set net [$block findNet $name]
-    set drivers [driver_count $net]
+    set drivers [pin_count $net driver]
+    set loads [pin_count $net load]
     if {$drivers > 1} {
-        refuse "net $name ends with $drivers drivers"
+        puts "metal_eco: net $name ends with $drivers drivers"
+        incr faults
     }
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {$drivers == 0 && $pins > 0} {
-        puts "metal_eco: warning: net $name has no driver"
+    if {$drivers == 0 && $loads > 0} {
+        puts "metal_eco: net $name ends with $loads [expr {$loads == 1 ? "load" : "loads"}] and no driver"
+        incr faults
     }
+}
+
+foreach name [lsort -unique $rewired] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}
+                && [$iterm getNet] eq "NULL"} {
+            puts "metal_eco: input $name/[[$iterm getMTerm] getName] ends with no net"
+            incr faults
+        }
+    }
+}
+
+if {$faults > 0} {
+    refuse "$faults [expr {$faults == 1 ? "fault" : "faults"}] in $::env(ECO_EDITS), nothing routed"
 }
 
 # ROUTING
