@@ -5,8 +5,14 @@ module four_state_tb;
 
     localparam int FRAME_BYTES = 16;
     localparam int STATUS_BYTE = 13;
+    localparam int READ_HIGH_BYTE = 14;
+    localparam int READ_LOW_BYTE = 15;
     localparam logic [7:0] DONE = 8'h01;
-    localparam logic [6:0] CONTROL = 7'h01;
+    localparam logic [6:0] ADDRESS_ID = 7'h00;
+    localparam logic [6:0] ADDRESS_CONTROL = 7'h01;
+    localparam logic [6:0] ADDRESS_STATUS = 7'h02;
+    localparam logic [15:0] ID_VALUE = 16'hDDC2;
+    localparam int CLIPPED = 4;                 // STATUS output clipped
     localparam int REPORTED = 8;
 
     // PORTS
@@ -107,8 +113,9 @@ module four_state_tb;
 
     // RING FRAME
 
-    logic [7:0] frame [FRAME_BYTES];
-    logic [7:0] status;
+    logic [7:0]  frame [FRAME_BYTES];
+    logic [7:0]  status;
+    logic [15:0] read_data;
 
     // Bytes go out on the falling edge and return one ring cycle later
     task automatic send_frame();
@@ -117,6 +124,12 @@ module four_state_tb;
             if (position > 0 && position - 1 == STATUS_BYTE) begin
                 status = ring_out_data;
             end
+            if (position > 0 && position - 1 == READ_HIGH_BYTE) begin
+                read_data[15:8] = ring_out_data;
+            end
+            if (position > 0 && position - 1 == READ_LOW_BYTE) begin
+                read_data[7:0] = ring_out_data;
+            end
             if (position < FRAME_BYTES) begin
                 ring_in_data = frame[position];
                 ring_in_strobe = (position == 0);
@@ -124,6 +137,36 @@ module four_state_tb;
                 ring_in_data = 8'h00;
                 ring_in_strobe = 1'b0;
             end
+        end
+    endtask
+
+    task automatic access(input logic write, input logic [6:0] address, input logic [15:0] data);
+        for (int position = 0; position < FRAME_BYTES; position++) begin
+            frame[position] = 8'h00;
+        end
+        frame[1] = {write, address};
+        frame[2] = data[15:8];
+        frame[3] = data[7:0];
+        send_frame();
+    endtask
+
+    // REGISTER READS
+
+    int          register_faults = 0;
+    logic [15:0] id_read;
+    logic [15:0] status_read;
+
+    // Bytes 14 and 15 pass unchanged unless the status is DONE, so a read
+    // without DONE proves nothing and counts as a fault.
+    task automatic read_register(input string name, input logic [6:0] address, output logic [15:0] value);
+        access(1'b0, address, 16'h0000);
+        value = read_data;
+        if (status !== DONE) begin
+            $display("the read of %s returned status %h", name, status);
+            register_faults++;
+        end else if ($isunknown(value)) begin
+            $display("%s reads %b, with unknown bits", name, value);
+            register_faults++;
         end
     endtask
 
@@ -139,14 +182,25 @@ module four_state_tb;
         rst_ring_n = 1'b1;
         checking = 1'b1;
 
-        // Wait for the register file's ready, then write run = 1
+        // Wait for the register file's ready
         repeat (40) @(posedge clk_ring);
-        for (int position = 0; position < FRAME_BYTES; position++) begin
-            frame[position] = 8'h00;
+
+        // Read ID and STATUS while the path is still parked. Once it runs,
+        // unknown coefficient words reach the clip detector and can make the
+        // flag unknown in a netlist, whatever its reset did.
+        read_register("ID", ADDRESS_ID, id_read);
+        if (id_read !== ID_VALUE) begin
+            $display("ID reads %h, not %h", id_read, ID_VALUE);
+            register_faults++;
         end
-        frame[1] = {1'b1, CONTROL};
-        frame[3] = 8'h01;
-        send_frame();
+        read_register("STATUS", ADDRESS_STATUS, status_read);
+        if (status_read[CLIPPED] !== 1'b0) begin
+            $display("STATUS output clipped is %b after reset", status_read[CLIPPED]);
+            register_faults++;
+        end
+
+        // Write run = 1
+        access(1'b1, ADDRESS_CONTROL, 16'h0001);
         if (status !== DONE) begin
             $display("the write of run returned status %h", status);
         end
@@ -156,7 +210,8 @@ module four_state_tb;
 
         $display("%0d checks, %0d unknown, %0d valid samples, %0d of them with unknown bb_i or bb_q",
                  checks, unknowns, valid_cycles, unknown_samples);
-        if (unknowns == 0 && status === DONE && valid_cycles > 0) begin
+        $display("ID %h and STATUS %h after reset, %0d register faults", id_read, status_read, register_faults);
+        if (unknowns == 0 && status === DONE && valid_cycles > 0 && register_faults == 0) begin
             $display("FOUR STATE PASS");
         end else begin
             $display("FOUR STATE FAIL");
