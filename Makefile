@@ -79,13 +79,13 @@ proof-synth:
 .PHONY: metal-eco metal-eco-compare
 
 ECO_BASE    = $(FINAL)
-ECO_EDITS   =
+ECO_EDITS   = eco/release-1.2.edits
 ECO_WORK    = $(CURDIR)/build/metal_eco
 ECO_RESULTS = $(ECO_WORK)/results/asap7/marina_ddc/metal_eco
 
 metal-eco: $(if $(filter $(FINAL),$(ECO_BASE)),eco)
 	@test -n "$(ECO_EDITS)" || { echo "metal-eco: name an edit list, ECO_EDITS=eco/NAME.edits"; exit 1; }
-	bash flow/metal_eco/metal_eco.sh $(ECO_BASE) $(ECO_EDITS) $(ECO_WORK) $(ORFS) NUM_CORES=4
+	bash flow/metal_eco/metal_eco.sh $(ECO_BASE) $(ECO_EDITS) $(ECO_WORK) $(ORFS) NUM_CORES=8
 
 metal-eco-compare:
 	status=0; \
@@ -130,19 +130,19 @@ unit-image: place
 	$(OPENROAD) -no_splash -exit -python flow/unit_image.py $(RESULTS)/3_place.odb \
 		runs/marina_ddc_units.png --label "$(notdir $(WORK_HOME)), 3_place.odb"
 
-final-image: eco
-	$(PYTHON_EXE) flow/layout_image.py --def $(FINAL)/6_final.def $(IMAGE_VIEWS) \
+final-image: metal-eco
+	$(PYTHON_EXE) flow/layout_image.py --def $(ECO_RESULTS)/6_final.def $(IMAGE_VIEWS) \
 		--png runs/marina_ddc_final.png
 
 # SPARE-CELL MAP
 
 .PHONY: spare-map
 
-SPARE_MAP_DATABASE = $(FINAL)/6_final.odb
+SPARE_MAP_DATABASE = $(ECO_RESULTS)/6_final.odb
 
 spare-map:
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/spare_map.py $(patsubst $(CURDIR)/%,%,$(SPARE_MAP_DATABASE)) \
-		--map views/marina_ddc_spare_map.csv --clusters views/marina_ddc_spare_clusters.csv
+		--map views/marina_ddc_spare_map.csv --clusters views/marina_ddc_spare_clusters.csv --edits $(ECO_EDITS)
 
 # MODEL AND VECTORS
 
@@ -177,31 +177,43 @@ SIGNOFF_OUT      = build/signoff/marina_ddc
 SIGNOFF_ARGS     =
 VIEWS_OUT        = build/views/out
 VIEWS_PARASITICS = build/signoff/marina_ddc.parasitics
+SIGNED           = $(patsubst $(CURDIR)/%,%,$(ECO_RESULTS))
+SIGNOFF_VARS     = -D results=$(SIGNED) -D base=$(patsubst $(CURDIR)/%,%,$(ECO_BASE)) \
+		   -D proof=$(patsubst $(CURDIR)/%,%,$(PROOF))
 
-# The views need signoff's extraction, and they must exist before the whole
-# run, whose rebuilt check compares them with the committed ones. So a run of
-# the extraction alone comes first.
-views: eco
-	signoff run signoff/marina_ddc.toml -D results=$(patsubst $(CURDIR)/%,%,$(FINAL)) \
-		--only parasitics -j 2 --out $(VIEWS_PARASITICS)
-	bash scripts/views.sh $(FINAL) $(VIEWS_PARASITICS) $(VIEWS_OUT)
+# The signed-off database is the release's metal-only ECO of the base
+# layers. The views need signoff's extraction of it, and they must exist
+# before the whole run, whose rebuilt check compares them with the committed
+# ones. So a run of the extraction alone comes first.
+views: metal-eco
+	signoff run signoff/marina_ddc.toml $(SIGNOFF_VARS) --only parasitics -j 2 --out $(VIEWS_PARASITICS)
+	bash scripts/views.sh $(SIGNED) $(VIEWS_PARASITICS) $(VIEWS_OUT)
 
-# The views, the whole sign-off run, then the project's checks of what it
-# does not measure, which read its extracted parasitics and its power, beside
-# the read-back of the views. Each runs when an earlier one fails, and each
-# failure fails the target.
-signoff: eco
-	$(MAKE) --no-print-directory views; \
+# The proof netlist is synthesised beside the base flow, and the GDS XOR
+# against the base runs beside the views. Then the whole sign-off run, then
+# the project's checks of what it does not measure, which read its extracted
+# parasitics and its power, beside the read-back of the views. Each runs when
+# an earlier one fails, and each failure fails the target.
+signoff:
+	mkdir -p build/logs
+	$(MAKE) --no-print-directory proof-synth > build/logs/proof_synth.log 2>&1 & proof=$$!; \
+	$(MAKE) --no-print-directory metal-eco; \
 	status=$$?; \
-	signoff run signoff/marina_ddc.toml -D results=$(patsubst $(CURDIR)/%,%,$(FINAL)) \
-		-D views=$(VIEWS_OUT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	bash scripts/measure.sh $(FINAL) $(SIGNOFF_OUT) & measure=$$!; \
-	bash scripts/views_check.sh $(VIEWS_OUT) $(FINAL) $(SIGNOFF_OUT) build/views/check || status=1; \
+	wait $$proof || { tail -n 5 build/logs/proof_synth.log; status=1; }; \
+	$(PYTHON_EXE) flow/metal_eco/base_layers.py $(ECO_BASE)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+		--threads 4 > build/logs/base_layers.log 2>&1 & compare=$$!; \
+	$(MAKE) --no-print-directory views || status=1; \
+	signoff run signoff/marina_ddc.toml $(SIGNOFF_VARS) -D views=$(VIEWS_OUT) \
+		--out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	SPARE_EDITS=$(ECO_EDITS) bash scripts/measure.sh $(SIGNED) $(SIGNOFF_OUT) & measure=$$!; \
+	bash scripts/views_check.sh $(VIEWS_OUT) $(SIGNED) $(SIGNOFF_OUT) build/views/check || status=1; \
 	wait $$measure || status=1; \
+	wait $$compare || status=1; \
+	grep -E '^(CHANGED|base_layers:)' build/logs/base_layers.log || status=1; \
 	exit $$status
 
 measure:
-	bash scripts/measure.sh $(FINAL) $(SIGNOFF_OUT)
+	SPARE_EDITS=$(ECO_EDITS) bash scripts/measure.sh $(SIGNED) $(SIGNOFF_OUT)
 
 # The worst setup path of each clock between registers and at the ports, at
 # SS on signoff's parasitics, for the run record
@@ -209,7 +221,7 @@ measure:
 
 worst-paths:
 	for mode in func shift; do \
-		DATABASE=$(FINAL)/6_final.odb CORNER=slow MODE=$$mode SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+		DATABASE=$(ECO_RESULTS)/6_final.odb CORNER=slow MODE=$$mode SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 			$(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/worst_paths.tcl > build/worst_paths_$$mode.log 2>&1 \
 			|| { tail -n 5 build/worst_paths_$$mode.log; exit 1; }; \
 		grep '^WORST' build/worst_paths_$$mode.log; \

@@ -80,16 +80,21 @@ foreach branch $branches {
 set clock_buffers 0
 set unrooted {}
 set spare_flops 0
+set spares_in_use {}
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     set inst_name [file dirname $name]
-
-    # Spare flops have their clock pins tied low
-    if {[string match spare_* $inst_name]} {
-        incr spare_flops
-        continue
-    }
     set net [[sta::sta_to_db_pin $pin] getNet]
+
+    # Free spare flops have their clock pins tied low. One that an ECO has
+    # put on a clock net counts as a sink of its branch.
+    if {[string match spare_* $inst_name]} {
+        if {$net eq "NULL" || [string match spare_*_low [$net getName]]} {
+            incr spare_flops
+            continue
+        }
+        lappend spares_in_use $name
+    }
     if {$net eq "NULL"} {
         lappend unrooted $name
         continue
@@ -109,6 +114,11 @@ foreach pin [all_registers -clock_pins] {
 
 puts "clock pins on no branch: [llength $unrooted]"
 puts "spare flops left out: $spare_flops"
+foreach name $spares_in_use {
+    if {[info exists sink_branch($name)]} {
+        puts [format "spare flop in use: %s on branch %s, arrival %.1f ps" $name $sink_branch($name) $sink_time($name)]
+    }
+}
 foreach name [lrange $unrooted 0 9] {
     puts "  $name"
 }

@@ -50,7 +50,7 @@ check() {
 
 check slvt python3 scripts/slvt_share.py "$database"
 check utilization env DATABASE="$database" openroad -no_init -no_splash -threads 4 -exit scripts/utilization.tcl
-check spare_cells openroad -no_init -no_splash -exit -python scripts/spare_cells.py "$database"
+check spare_cells openroad -no_init -no_splash -exit -python scripts/spare_cells.py "$database" ${SPARE_EDITS:+--edits "$SPARE_EDITS"}
 check clock_skew sh scripts/clock_skew.sh "$database" "$corner_parasitics"
 check scan_shift python3 scripts/scan_shift_sim.py --netlist "$netlist" --chains "$results/scan_chains.txt" --work "$work/scan"
 check four_state python3 scripts/four_state_sim.py --netlist "$netlist" --work "$work/four_state"

@@ -2,15 +2,23 @@ include = "signoff/marina_ddc.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's results folder; -D results=... judges another work area
+# The metal-only ECO's results, the base layers it was made on, and the
+# synthesis of this RTL that equiv compares with; -D NAME=... names others
 [vars]
-results = "build/flow/results/asap7/marina_ddc/eco"
+results = "build/metal_eco/results/asap7/marina_ddc/metal_eco"
+base = "build/flow/results/asap7/marina_ddc/eco"
+proof = "build/proof/results/asap7/marina_ddc/base"
 views = "build/views/out"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$proof/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
+
+[frozen]
+start = "$base/6_final.odb"
+keep = ["base_layers"]
+reason = "release 1.2 rewires existing and spare cells of release 1.1 in metal, and adds, removes, moves or resizes none"
 
 # MODES
 

@@ -7,7 +7,7 @@ base=$(realpath "$1")
 edits=$(realpath "$2")
 work=$(realpath -m "$3")
 shift 3
-threads=4
+threads=8
 
 # INPUTS
 
