@@ -78,7 +78,8 @@ VIA_CELLS = "VIA_*"
 
 # Layers that the router may change, every datatype: the routing metals
 # M2 to M7 (MIN_ROUTING_LAYER and MAX_ROUTING_LAYER) with their pins and
-# labels, and the vias V1 to V6 between them
+# labels, and the vias V1 to V6 between them. They are compared with their
+# via cells and reported as the masks to be made again, but never judged.
 ROUTING = {
     20: "M2", 21: "V1", 25: "V2", 30: "M3", 35: "V3", 40: "M4",
     45: "V4", 50: "M5", 55: "V5", 60: "M6", 65: "V6", 70: "M7",
@@ -87,7 +88,8 @@ ROUTING = {
 # READING
 
 parser = argparse.ArgumentParser(
-    description="XOR of an ECO's GDS against its base on every layer that routing does not touch")
+    description="XOR of an ECO's GDS against its base: judged on every layer that routing "
+                "does not touch, reported on the routing and via layers")
 parser.add_argument("base", help="GDS of the signed-off base")
 parser.add_argument("eco", help="GDS after the metal-only ECO")
 parser.add_argument("--threads", type=int, default=4)
@@ -152,6 +154,26 @@ def label_counts(iterator):
     return labels
 
 
+def label_changes(key, skip_vias):
+    base_labels = label_counts(shapes(base, base_layers, key, kdb.Shapes.STexts, skip_vias))
+    eco_labels = label_counts(shapes(eco, eco_layers, key, kdb.Shapes.STexts, skip_vias))
+    changes = sum(((base_labels - eco_labels) + (eco_labels - base_labels)).values())
+    return changes, sum(base_labels.values())
+
+
+# A routing mask without shapes in either GDS fails, so that an empty stream
+# never reads as SAME
+routing = {}
+for key in sorted(set(key for key in present if key[0] in ROUTING) | {(number, 0) for number in ROUTING}):
+    name = ROUTING[key[0]] + {0: "", 2: " label", 251: " pin"}.get(key[1], f" {key[1]}")
+    missing = []
+    if key[1] == 0:
+        for path, layout, layers in ((args.base, base, base_layers), (args.eco, eco, eco_layers)):
+            if key not in layers or layout.top_cell().begin_shapes_rec(layers[key]).at_end():
+                missing.append(path)
+    routing[key] = (name, missing)
+
+
 # POLYGONS, TILED
 
 # The XOR sees each layer's merged shapes, so a resized cell shows only on the
@@ -179,7 +201,26 @@ for number, (key, (name, reason, skip_vias)) in enumerate(compared.items()):
     processor.output(f"o{number}", differences[key])
     # A layout smaller than one tile is processed whole, with no _tile
     processor.queue(f"var x = a{number} ^ b{number}; _output(o{number}, _tile ? (x & _tile) : x)")
-processor.execute("base layer XOR")
+
+removed = {}
+added = {}
+for number, (key, (name, missing)) in enumerate(routing.items()):
+    if missing:
+        continue
+    processor.input(f"ra{number}", shapes(base, base_layers, key, polygon_flags, False))
+    processor.input(f"rb{number}", shapes(eco, eco_layers, key, polygon_flags, False))
+    removed[key] = kdb.Region()
+    added[key] = kdb.Region()
+    processor.output(f"removed{number}", removed[key])
+    processor.output(f"added{number}", added[key])
+    processor.queue(f"var r = ra{number} - rb{number}; var a = rb{number} - ra{number}; "
+                    f"_output(removed{number}, _tile ? (r & _tile) : r); "
+                    f"_output(added{number}, _tile ? (a & _tile) : a)")
+
+try:
+    processor.execute("GDS XOR")
+except RuntimeError as error:
+    sys.exit(f"base_layers: FAIL XOR did not complete: {error}")
 
 # REPORT
 
@@ -189,29 +230,53 @@ for key in present:
         name, reason, skip_vias = compared[key]
         region = differences[key].merged()
         area = region.area() * base.dbu * base.dbu
-        base_labels = label_counts(shapes(base, base_layers, key, kdb.Shapes.STexts, skip_vias))
-        eco_labels = label_counts(shapes(eco, eco_layers, key, kdb.Shapes.STexts, skip_vias))
-        label_changes = sum(((base_labels - eco_labels) + (eco_labels - base_labels)).values())
+        changes, labels = label_changes(key, skip_vias)
         scope = "compared without via cells" if skip_vias else "compared"
-        figures = (f"{region.count()} polygons differ ({area:.6f} um2), "
-                   f"{label_changes} of {sum(base_labels.values())} labels")
-        if region.is_empty() and label_changes == 0:
+        figures = f"{region.count()} polygons differ ({area:.6f} um2), {changes} of {labels} labels"
+        if region.is_empty() and changes == 0:
             print(f"PASS  {layer:7} {name:13} {scope}: {figures}; {reason}")
         else:
             print(f"FAIL  {layer:7} {name:13} {scope}: {figures}; {reason}")
             failures.append(f"{layer} {name} differs")
             for box in list(region.each())[:5]:
                 print(f"      at {box.bbox().to_dtype(base.dbu)}")
-    elif key[0] in ROUTING:
-        print(f"LEFT  {layer:7} {ROUTING[key[0]]:13} left out: routing layer M2 to M7 or via V1 to V6")
-    else:
+    elif key[0] not in ROUTING:
         print(f"FAIL  {layer:7} {'':13} layer not classified")
         failures.append(f"{layer} not classified")
+
+# ROUTING AND VIA MASKS
+
+masks = []
+for key, (name, missing) in routing.items():
+    layer = f"{key[0]}/{key[1]}"
+    if missing:
+        print(f"FAIL     {layer:7} {name:13} not compared: no shapes in {' or '.join(missing)}")
+        failures.append(f"{layer} {name} cannot be compared")
+        continue
+    gone = removed[key].merged()
+    new = added[key].merged()
+    area = (gone.area() + new.area()) * base.dbu * base.dbu
+    changes, labels = label_changes(key, False)
+    figures = (f"{gone.count() + new.count()} polygons differ (added {new.count()}, removed {gone.count()}, "
+               f"{area:.6f} um2), {changes} of {labels} labels")
+    if gone.is_empty() and new.is_empty() and changes == 0:
+        print(f"SAME     {layer:7} {name:13} {figures}")
+        continue
+    print(f"CHANGED  {layer:7} {name:13} {figures}")
+    for box in (list(gone.each()) + list(new.each()))[:5]:
+        print(f"         at {box.bbox().to_dtype(base.dbu)}")
+    if not (gone.is_empty() and new.is_empty()) and ROUTING[key[0]] not in masks:
+        masks.append(ROUTING[key[0]])
+
+# Labels are not drawn on a mask, so a change of labels alone names none
+masks.sort(key=lambda mask: int(mask[1:]) + (0.5 if mask[0] == "V" else 0))
+print(f"base_layers: {len(masks)} of {len(set(ROUTING[key[0]] for key in removed))} routing and via masks changed"
+      f"{' (' + ' '.join(masks) + ')' if masks else ''}, reported only")
 
 if not compared:
     failures.append("no layer compared")
 for failure in failures:
     print(f"base_layers: FAIL {failure}")
 print(f"base_layers: {'FAIL' if failures else 'PASS'}, {len(compared)} layers compared, "
-      f"{sum(1 for key in present if key[0] in ROUTING)} left out")
+      f"{len(routing)} left out")
 sys.exit(1 if failures else 0)
