@@ -228,6 +228,20 @@ worst-paths:
 		tail -n 1 build/worst_paths_$$mode.log | grep -q '^worst paths: done' || exit 1; \
 	done
 
+# The worst path through each part of the release's edit list, setup at SS
+# and hold at FF, each corner in a session of its own
+.PHONY: eco-paths
+
+eco-paths:
+	for corner in slow fast; do \
+		spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+		DATABASE=$(ECO_RESULTS)/6_final.odb CORNER=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef \
+			$(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl > build/eco_paths_$$corner.log 2>&1 \
+			|| { tail -n 5 build/eco_paths_$$corner.log; exit 1; }; \
+		grep '^ECO_PATH' build/eco_paths_$$corner.log; \
+		tail -n 1 build/eco_paths_$$corner.log | grep -q '^eco paths: done' || exit 1; \
+	done
+
 # CONTINUOUS INTEGRATION
 
 ci:
