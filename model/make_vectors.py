@@ -49,6 +49,39 @@ ROTATOR_WINDOW_FRAMES = 64     # every overflow kind within any such window
 
 FIRST_CAPTURE_CYCLES = (4000, 40000)   # after the release
 
+# Constant mixed levels on both channels. Profile 4 (one tap of 32767) gives
+# 8191.75 times the level, so level 4 rounds exactly to 32767, and profile 0
+# (gain 1) gives 8192 times it, so level -4 is exactly -32768 and level 4
+# clips by one.
+CLIP_PROFILE = 4
+CLIP_ALTERNATE = 0
+CLIP_LOAD_CYCLES = 2 * LOAD_CYCLES     # both profiles before the first run
+CLIP_START = 780                       # first frame of segment 0
+CLIP_SEGMENT = 64                      # frames
+CLIP_SETTLE = 10                       # profile 0 delays a step by four frames and rings for four more
+CLIP_PULSES = 12
+CLIP_PULSE_SPACING = CLIP_SEGMENT // 2
+CLIP_LEVELS = {
+    "quiet": (2, -2),
+    "clip_i": (5, 2),
+    "clip_q": (2, -5),
+    "high": (4, 4),
+    "low": (-4, -4),
+    "both": (5, -5),
+    "carry": (4, 2),
+}
+CLIP_SEGMENTS = ("quiet", "clip_i", "quiet", "clip_q", "quiet", "high", "carry",
+                 "pulses", "pulses", "pulses", "pulses", "pulses", "pulses",
+                 "both", "quiet", "quiet", "quiet", "low", "quiet", "high", "quiet")
+CLIP_PULSE_LEVEL = 7
+CLIP_PULSE_WIDTH = 21    # cycles; 20 clip no frame
+
+# One cycle of level 5 on channel A's I rail puts the I total of the carry
+# frame 6 below 32767.75 times 2^18. It rounds to 32768 and clips, though
+# its integer part is 32767.
+CLIP_CARRY_FRAME = 40
+CLIP_CARRY_OFFSET = 25   # cycles after the level change of that frame
+
 
 # FILES
 
@@ -57,8 +90,17 @@ def write_hex(path, values, digits):
     path.write_text("".join(f"{int(v) & mask:0{digits}x}\n" for v in values))
 
 
+# Frames at full scale need their clip flags, which the words alone do not
+# give. Frames is a pair of arrays (outputs, flags).
 def write_frames(path, frames):
-    write_hex(path, [(int(i) & 0xFFFF) << 16 | (int(q) & 0xFFFF) for i, q in frames], 8)
+    outputs, flags = frames
+    write_hex(path, [(int(i) & 0xFFFF) << 16 | (int(q) & 0xFFFF) for i, q in outputs], 8)
+    clip_path = path.with_name(path.name.replace("expected", "clipped"))
+    if np.isin(outputs, (32767, -32768)).any():
+        assert np.isin(outputs[flags.astype(bool)], (32767, -32768)).all()
+        write_hex(clip_path, [2 * int(i) + int(q) for i, q in flags], 1)
+    else:
+        assert not flags.any()
 
 
 def write_case(name, words, frames, profile, extra=NO_PARAMS, files=None):
@@ -66,15 +108,15 @@ def write_case(name, words, frames, profile, extra=NO_PARAMS, files=None):
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "mod_data.hex", words, 4)
     write_frames(folder / "expected.hex", frames)
-    write_hex(folder / "params.hex", [len(words), RELEASE, len(frames), profile, *extra], 8)
+    write_hex(folder / "params.hex", [len(words), RELEASE, len(frames[0]), profile, *extra], 8)
     for file_name, more in (files or {}).items():
         write_frames(folder / file_name, more)
-    return len(words), len(frames)
+    return len(words), len(frames[0])
 
 
 def expected(words, release, profile, correction=ddc.IDENTITY, end=None):
     end = len(words) - TAIL if end is None else end
-    return ddc.run(words[:end], release, profiles.PROFILE_TAPS[profile], correction)
+    return ddc.run_with_clips(words[:end], release, profiles.PROFILE_TAPS[profile], correction)
 
 
 # CASES
@@ -89,7 +131,7 @@ def standard_length(load=LOAD_CYCLES):
 
 def simple_case(name, words, profile=IDENTITY_PROFILE):
     frames = expected(words, RELEASE, profile)
-    assert np.count_nonzero(frames[ddc.FLUSH_FRAMES:]) > 0
+    assert np.count_nonzero(frames[0][ddc.FLUSH_FRAMES:]) > 0
     return name, write_case(name, words, frames, profile), profile, NO_PARAMS
 
 
@@ -97,7 +139,7 @@ def saturation_case():
     words = st.modulator_pair(SATURATING_TONE, standard_length(), st.NOMINAL_B, seed=3)
     frames = expected(words, RELEASE, SATURATION_PROFILE)
     for rail in (0, 1):
-        assert 32767 in frames[:, rail] and -32768 in frames[:, rail]
+        assert 32767 in frames[0][:, rail] and -32768 in frames[0][:, rail]
     return "saturation", write_case("saturation", words, frames, SATURATION_PROFILE), SATURATION_PROFILE, NO_PARAMS
 
 
@@ -117,7 +159,7 @@ def park_case():
     cycles = RELEASE + LOAD_CYCLES + PARK_CYCLES
     words = np.array([PARK_WORDS[c % 2] for c in range(cycles)], dtype=np.int64)
     frames = expected(words, RELEASE, IDENTITY_PROFILE)
-    assert len({tuple(f) for f in frames[ddc.FLUSH_FRAMES:]}) == 1
+    assert len({tuple(f) for f in frames[0][ddc.FLUSH_FRAMES:]}) == 1
     return "park", write_case("park", words, frames, IDENTITY_PROFILE), IDENTITY_PROFILE, NO_PARAMS
 
 
@@ -125,7 +167,7 @@ def profile_case():
     words = workload_words(standard_length(PROFILE_LOAD_CYCLES) + OUTPUT_CYCLES)
     frames = expected(words, RELEASE, IDENTITY_PROFILE)
     alternate = expected(words, RELEASE, ALTERNATE_PROFILE)
-    assert np.any(frames[ddc.FLUSH_FRAMES:] != alternate[ddc.FLUSH_FRAMES:])
+    assert np.any(frames[0][ddc.FLUSH_FRAMES:] != alternate[0][ddc.FLUSH_FRAMES:])
     extra = (ALTERNATE_PROFILE, 0, 0, 0)
     sizes = write_case("profile", words, frames, IDENTITY_PROFILE, extra, {"expected_alt.hex": alternate})
     return "profile", sizes, IDENTITY_PROFILE, extra
@@ -215,10 +257,86 @@ def rotator_case():
 
     identity = expected(words, RELEASE, ROTATOR_PROFILE)
     rotated = expected(words, RELEASE, ROTATOR_PROFILE, est.correction(ROTATOR_STATE))
-    assert np.abs(identity[ddc.FLUSH_FRAMES:]).max() < 32767
+    assert np.abs(identity[0][ddc.FLUSH_FRAMES:]).max() < 32767
     extra = (ROTATOR_STATE.gain, ROTATOR_STATE.delay, ROTATOR_STATE.offset, 0)
     sizes = write_case("rotator", words, identity, ROTATOR_PROFILE, extra, {"expected_rotated.hex": rotated})
     return "rotator", sizes, ROTATOR_PROFILE, extra
+
+
+# The level changes one frame ahead of each segment's first frame. A pulse
+# raises I to the top code for a few cycles before the newest sample of its
+# frame, so that exactly that frame clips.
+def clip_level_change(frame):
+    return RELEASE + ddc.RTL_ALIGNMENT.first_cycle + ddc.RTL_ALIGNMENT.newest_sample(frame) - ddc.CYCLES_PER_FRAME
+
+
+def clip_words(pulse_width):
+    frames = CLIP_START + len(CLIP_SEGMENTS) * CLIP_SEGMENT
+    cycles = clip_level_change(frames) + ddc.CYCLES_PER_FRAME + TAIL
+    levels = np.zeros((cycles, 2), dtype=np.int64)
+    levels[:] = CLIP_LEVELS["quiet"]
+    pulses = []
+    for k, name in enumerate(CLIP_SEGMENTS):
+        first = CLIP_START + k * CLIP_SEGMENT
+        if name == "pulses":
+            for frame in range(first + CLIP_PULSE_SPACING // 2, first + CLIP_SEGMENT, CLIP_PULSE_SPACING):
+                end = clip_level_change(frame) + ddc.CYCLES_PER_FRAME
+                levels[end - pulse_width:end, 0] = CLIP_PULSE_LEVEL
+                pulses.append(frame)
+        else:
+            levels[clip_level_change(first):clip_level_change(first + CLIP_SEGMENT)] = CLIP_LEVELS[name]
+    a_i, a_q = levels[:, 0], levels[:, 1]
+    b_i = a_i.copy()
+    carry = clip_level_change(CLIP_START + CLIP_SEGMENTS.index("carry") * CLIP_SEGMENT + CLIP_CARRY_FRAME)
+    a_i[carry + CLIP_CARRY_OFFSET] += 1
+    return baseband_words(a_i, a_q, b_i, a_q), pulses
+
+
+def carry_total(words):
+    samples = np.asarray(words[RELEASE + ddc.RTL_ALIGNMENT.first_cycle:], dtype=np.int64)
+    a_i, a_q, b_i, b_q = ddc.front_end(samples)
+    a_i, a_q = ddc.match_a(a_i, a_q)
+    b_i, b_q = ddc.correct_b(b_i, b_q, ddc.IDENTITY)
+    total_i, _ = ddc.totals(ddc.merge(a_i, b_i), ddc.merge(a_q, b_q), profiles.PROFILE_TAPS[CLIP_PROFILE])
+    frame = CLIP_START + CLIP_SEGMENTS.index("carry") * CLIP_SEGMENT + CLIP_CARRY_FRAME
+    return int(total_i[frame - ddc.RTL_ALIGNMENT.frame_offset])
+
+
+def clip_case():
+    words, pulses = clip_words(CLIP_PULSE_WIDTH)
+    main = expected(words, RELEASE, CLIP_PROFILE)
+    flags = main[1].any(axis=1)
+    region = CLIP_START + CLIP_SEGMENTS.index("pulses") * CLIP_SEGMENT
+    clipped_frames = np.flatnonzero(flags[region:region + CLIP_SEGMENTS.count("pulses") * CLIP_SEGMENT]) + region
+    assert list(clipped_frames) == pulses
+    assert len(pulses) == CLIP_PULSES
+    alternate = expected(words, RELEASE, CLIP_ALTERNATE)
+
+    # whole segments after their settling frames
+    for k, name in enumerate(CLIP_SEGMENTS):
+        first = CLIP_START + k * CLIP_SEGMENT + CLIP_SETTLE
+        span = slice(first, CLIP_START + (k + 1) * CLIP_SEGMENT)
+        for outputs, clips, profile in (main + (CLIP_PROFILE,), alternate + (CLIP_ALTERNATE,)):
+            if name in ("clip_i", "clip_q", "both"):
+                assert clips[span].any(axis=1).all()
+            elif name == "quiet" or (name == "high" and profile == CLIP_PROFILE) or (name == "low" and profile == CLIP_ALTERNATE):
+                assert not clips[span].any()
+        if name in ("high", "low"):
+            outputs, clips = main if name == "high" else alternate
+            assert (outputs[span] == (32767 if name == "high" else -32768)).all()
+    assert alternate[1][CLIP_START + 19 * CLIP_SEGMENT + CLIP_SETTLE:CLIP_START + 20 * CLIP_SEGMENT].all()
+
+    # the carry frame clips, and the integer part of its total does not
+    first = CLIP_START + CLIP_SEGMENTS.index("carry") * CLIP_SEGMENT
+    carry = first + CLIP_CARRY_FRAME
+    assert (np.flatnonzero(flags[first + CLIP_SETTLE:first + CLIP_SEGMENT]) + first + CLIP_SETTLE).tolist() == [carry]
+    assert (main[0][first + CLIP_SETTLE:first + CLIP_SEGMENT, 0] == 32767).all()
+    total_i = carry_total(words)
+    assert total_i >> 18 == 32767 and ddc.clipped(total_i)
+
+    extra = (CLIP_ALTERNATE, CLIP_START, CLIP_SEGMENT, CLIP_PULSES)
+    sizes = write_case("clip", words, main, CLIP_PROFILE, extra, {"expected_alt.hex": alternate})
+    return "clip", sizes, CLIP_PROFILE, extra
 
 
 # Every capture start in the range gives the same update, so the bench needs
@@ -269,6 +387,11 @@ generator uses fixed seeds, so a rerun gives the same files.
      - frames with the correction of A, B and C in params.hex
    * - estimator_*/first_iteration.hex
      - ten registers after one triggered iteration, one 4-digit word each
+   * - CASE/clipped.hex
+     - one digit per line of expected.hex, written where that file reaches
+       full scale: bit 1 when bb_i was clipped, bit 0 when bb_q was.
+       clipped_alt.hex and clipped_rotated.hex go with expected_alt.hex and
+       expected_rotated.hex
 
 rst_mod_n is released after edge {release} in every case. Frame f of
 expected.hex is the f-th frame after the release, counted on the free-running
@@ -315,6 +438,7 @@ STIMULUS_TEXT = {
     "estimator_wide": "noise from +1 to +60 MHz, rms 1.6, channel B gain 0.95",
     "rotator": "codes written directly, channel B's mixed I at {rotator_i} MHz and Q at {rotator_q} MHz, "
                "peak 7, channel A silent",
+    "clip": "constant mixed levels written directly in segments of C frames, both channels alike",
 }
 
 README_TAIL = """
@@ -351,6 +475,26 @@ Case notes
   load on. The bench writes the state while running and parks and wakes
   before it checks the rotated outputs, because frames that mix two
   corrections match neither file.
+
+* clip. A constant mixed level gives 8191.75 times the level at bb_i and bb_q
+  with profile {clip_profile}, so level 4 rounds exactly to 32767, and 8192 times it
+  with the alternate profile in A ({clip_alternate}), so level -4 is exactly -32768 and level
+  4 clips by one. Segment k covers frames B + C k to B + C (k + 1) - 1, and
+  outputs settle {settle} frames into a segment. Each pulse segment has two
+  pulses, in its frames {pulse_first} and {pulse_second}, where I rises to {pulse_level} for {pulse_width} cycles
+  on the quiet levels, so that with profile {clip_profile} exactly that frame clips. D is
+  the number of pulses. In frame {carry_frame} of the carry segment the I total is
+  32767.75 times 2^18 less 6, which rounds to 32768 and clips, while the
+  frames around it are exactly 32767. The first output allows {clip_load} cycles for loading
+  both profiles.
+
+.. list-table:: Clip segments
+   :header-rows: 1
+
+   * - segments
+     - mixed I
+     - mixed Q
+{clip_rows}
 
 .. list-table:: Estimator steps
    :header-rows: 1
@@ -398,6 +542,23 @@ PROFILE_TEXT = (
 )
 
 
+def clip_rows():
+    rows = ""
+    first = 0
+    for k, name in enumerate(CLIP_SEGMENTS):
+        if k + 1 < len(CLIP_SEGMENTS) and CLIP_SEGMENTS[k + 1] == name:
+            continue
+        span = str(first) if first == k else f"{first} to {k}"
+        i, q = CLIP_LEVELS["quiet"] if name == "pulses" else CLIP_LEVELS[name]
+        if name == "pulses":
+            i = f"{i}, pulses to {CLIP_PULSE_LEVEL}"
+        if name == "carry":
+            i = f"{i}, channel A at {i + 1} for one cycle"
+        rows += f"   * - {span}\n     - {i}\n     - {q}\n"
+        first = k + 1
+    return rows
+
+
 def readme(rows, steps):
     iteration_frames = est.RTL_SCHEDULE.iteration_frames
     text = README_HEAD.format(release=RELEASE, tail=TAIL, load=LOAD_CYCLES,
@@ -418,7 +579,13 @@ def readme(rows, steps):
                                frequency=steps.frequency, profile_rows=profile_rows,
                                first_low=FIRST_CAPTURE_CYCLES[0], first_high=FIRST_CAPTURE_CYCLES[1],
                                window=ROTATOR_WINDOW_FRAMES,
-                               rotator_taps=", ".join(str(t) for t in est.correction(ROTATOR_STATE).taps))
+                               rotator_taps=", ".join(str(t) for t in est.correction(ROTATOR_STATE).taps),
+                               clip_profile=CLIP_PROFILE, clip_alternate=CLIP_ALTERNATE, settle=CLIP_SETTLE,
+                               clip_rows=clip_rows(),
+                               pulse_first=CLIP_PULSE_SPACING // 2,
+                               pulse_second=CLIP_PULSE_SPACING // 2 + CLIP_PULSE_SPACING,
+                               pulse_level=CLIP_PULSE_LEVEL, pulse_width=CLIP_PULSE_WIDTH,
+                               clip_load=CLIP_LOAD_CYCLES, carry_frame=CLIP_CARRY_FRAME)
     return text
 
 
@@ -442,6 +609,7 @@ def main():
         estimator_case("estimator_narrow", convergence.NARROW),
         estimator_case("estimator_wide", convergence.WIDE),
         rotator_case(),
+        clip_case(),
     ]
 
     (CASES / "README.rst").write_text(readme(rows, convergence.TEST_STEPS))

@@ -195,12 +195,23 @@ def output(y):
     return sat16(round_shift(y, 18))
 
 
-def back_end(merged_i, merged_q, coefficients, alignment=RTL_ALIGNMENT):
+# A total that rounds exactly to 32767 or -32768 is at full scale but not
+# clipped, so the flag is taken before saturation.
+def clipped(y):
+    rounded = round_shift(y, 18)
+    return (rounded > 32767) | (rounded < -32768)
+
+
+def totals(merged_i, merged_q, coefficients, alignment=RTL_ALIGNMENT):
     rails = []
     for m in (merged_i, merged_q):
         x = halfband(m, alignment.halfband_phase)
-        rails.append(output(decimate(x, coefficients, alignment.decimator_phase)))
+        rails.append(decimate(x, coefficients, alignment.decimator_phase))
     return rails
+
+
+def back_end(merged_i, merged_q, coefficients, alignment=RTL_ALIGNMENT):
+    return [output(y) for y in totals(merged_i, merged_q, coefficients, alignment)]
 
 
 # WHOLE PATH
@@ -220,10 +231,45 @@ def frames_from_outputs(out_i, out_q, frames, alignment=RTL_ALIGNMENT):
     return result
 
 
-def run(mod_data, reset_release_cycle, profile_coefficients, correction=IDENTITY, alignment=RTL_ALIGNMENT):
+def run_with_clips(mod_data, reset_release_cycle, profile_coefficients, correction=IDENTITY, alignment=RTL_ALIGNMENT):
     words = np.asarray(mod_data, dtype=np.int64)[reset_release_cycle + alignment.first_cycle:]
     a_i, a_q, b_i, b_q = front_end(words, alignment)
     a_i, a_q = match_a(a_i, a_q, alignment)
     b_i, b_q = correct_b(b_i, b_q, correction)
-    out_i, out_q = back_end(merge(a_i, b_i), merge(a_q, b_q), profile_coefficients, alignment)
-    return frames_from_outputs(out_i, out_q, frame_count(len(words), alignment), alignment)
+    total_i, total_q = totals(merge(a_i, b_i), merge(a_q, b_q), profile_coefficients, alignment)
+    count = frame_count(len(words), alignment)
+    frames = frames_from_outputs(output(total_i), output(total_q), count, alignment)
+    flags = frames_from_outputs(clipped(total_i), clipped(total_q), count, alignment)
+    return frames, flags
+
+
+def run(mod_data, reset_release_cycle, profile_coefficients, correction=IDENTITY, alignment=RTL_ALIGNMENT):
+    return run_with_clips(mod_data, reset_release_cycle, profile_coefficients, correction, alignment)[0]
+
+
+# REGISTERS
+
+ID_VALUE = 0xDDC2
+
+STATUS_RUNNING = 0x0001
+STATUS_BUSY = 0x0002
+STATUS_COEF_REFUSED = 0x0004
+STATUS_STATE_REFUSED = 0x0008
+STATUS_CLIPPED = 0x0010
+
+
+# STATUS bit 4 on the control clock. A clip and a clearing write on the same
+# edge leave it set, so no clip goes unreported.
+class ClipFlag:
+    def __init__(self):
+        self.value = 0
+
+    def reset(self):
+        self.value = 0
+
+    def edge(self, clip=False, write=None):
+        if clip:
+            self.value = 1
+        elif write is not None and write & STATUS_CLIPPED:
+            self.value = 0
+        return self.value

@@ -191,6 +191,60 @@ def test_output_saturates():
     assert frames.max() == 32767 and frames.min() == -32768
 
 
+# Constant mixed levels on both channels, the I/Q pair of each cycle
+# turned back into the codes that the sign mixer makes it from.
+def level_words(level_i, level_q, count, alignment=ddc.RTL_ALIGNMENT):
+    words = []
+    for n in range(count):
+        sign = 1 - 2 * ((n - alignment.first_cycle + alignment.mixer_parity) & 1)
+        even = (sign * level_i) & 15
+        odd = (-sign * level_q) & 15
+        words.append(even | odd << 4 | even << 8 | odd << 12)
+    return np.array(words, dtype=np.int64)
+
+
+def test_clip_against_exact_full_scale():
+    top = 32767 << 18
+    bottom = -32768 << 18
+    totals = np.array([top + (1 << 17) - 1, top + (1 << 17), bottom - (1 << 17), bottom - (1 << 17) - 1])
+    assert ddc.clipped(totals).tolist() == [False, True, False, True]
+    assert ddc.output(totals).tolist() == [32767, 32767, -32768, -32768]
+
+    # the same output word, clipped or not
+    for profile, level, word, clip in ((4, 4, 32767, 0), (4, 5, 32767, 1), (0, -4, -32768, 0), (0, 4, 32767, 1)):
+        frames, flags = ddc.run_with_clips(level_words(level, level, 3000), 0, profiles.PROFILE_TAPS[profile])
+        assert {tuple(f) for f in frames[-20:]} == {(word, word)}
+        assert {tuple(f) for f in flags[-20:]} == {(clip, clip)}
+    frames, flags = ddc.run_with_clips(level_words(2, -5, 3000), 0, profiles.PROFILE_TAPS[4])
+    assert tuple(frames[-1]) == (16384, -32768) and tuple(flags[-1]) == (0, 1)
+
+
+def test_clip_flag_rules():
+    flag = ddc.ClipFlag()
+    assert flag.value == 0
+    assert flag.edge() == 0
+
+    # set, sticky, kept by a write of 0
+    assert flag.edge(clip=True) == 1
+    assert flag.edge() == 1
+    assert flag.edge(write=ddc.STATUS_COEF_REFUSED | ddc.STATUS_STATE_REFUSED) == 1
+
+    # cleared, stays clear without a clip, set again
+    assert flag.edge(write=ddc.STATUS_CLIPPED) == 0
+    assert flag.edge() == 0
+    assert flag.edge(write=0xFFFF) == 0
+    assert flag.edge(clip=True) == 1
+
+    # a set on the edge of a clear wins, from either state
+    assert flag.edge(clip=True, write=ddc.STATUS_CLIPPED) == 1
+    flag.edge(write=ddc.STATUS_CLIPPED)
+    assert flag.edge(clip=True, write=ddc.STATUS_CLIPPED) == 1
+
+    flag.reset()
+    assert flag.value == 0
+    assert ddc.ID_VALUE == 0xDDC2
+
+
 def test_estimator_update_directions():
     rng = np.random.default_rng(5)
     a = rng.normal(0, 3000, 512) + 1j * rng.normal(0, 3000, 512)
