@@ -8,12 +8,19 @@ bb_valid with the forwarded bb_clk on the east side, the register ring passes
 along the north side, and the scan ports are on the south side. These notes
 say what a chip integrator needs to place, supply, clock and time the block.
 
-Every figure below comes from run 16, the release run of release 1.1
-(runs/16_release_run.rst): ``make signoff`` from a clean clone, whose
-database signed off. Run 15, from the same flow inputs, built the same
-database. Release 1.1 adds spare cells to the layout of release 1.0 and
-keeps its function, but its pins moved along their sides and every timing
-figure is new.
+Release 1.2 changes release 1.1's layout in metal alone: it adds the output
+clip flag (STATUS bit 4) and reads ID as 0xDDC2. Its abstract LEF is release
+1.1's, byte for byte, so pins, blockages and the outline are unchanged and a
+top that placed release 1.1 needs no new floorplan. The four Liberty models
+are new, because rerouted nets beside the patch moved port arcs by up to
+about 1.5 ps. The figures below come from run 16, the release run of release
+1.1 (runs/16_release_run.rst), except where a line names run 17 or run 18,
+release 1.2's development and release runs (doc/eco-1.2.rst).
+
+The new flag is a flop without scan (section Test below), so a pattern set
+built for release 1.1 still fits the chains, whose length and order are
+unchanged. Patterns that read STATUS or ID through the ring expect bit 4 and
+the ID's new value.
 
 Hand-off views
 --------------
@@ -444,6 +451,17 @@ Each chain ends on an AND gate with scan_mode and a buffer at its port, so
 every scan_out is 0 in functional mode. After the clock tree, each chain is
 ordered leaf by leaf (``flow/scan_reorder.tcl``), and ``scan_chains.txt``
 lists the order that the routed netlist has.
+
+Release 1.2's flag register (``spare_4_4_flop``, STATUS bit 4) is a plain
+flop on no chain, so the chains and their lengths are release 1.1's. Scan can
+neither set nor read the flag. Faults in its set, clear and hold logic and in
+the clip logic of both rails (40 of the 51 new gates) reach no scan flop and
+are not covered by scan patterns. The flag is clocked during a scan test and
+takes whatever its logic sees, so software must reset the block, or clear
+the flag, after a test. The read path, the
+STATUS decode and the ID gates end at read_data registers, which are on the
+chains, so scan covers them. A functional test that clips,
+reads STATUS and clears it covers the rest.
 
 Timing models
 -------------
