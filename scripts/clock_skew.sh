@@ -34,7 +34,7 @@ for corner in slow fast; do
     DATABASE=$database CORNER=$corner SPEF=$spef \
         openroad -no_init -threads 4 -exit "$project/scripts/clock_skew.tcl" > "$log" 2>&1
     result=$?
-    grep -E '^(FIGURE|  |note|clock pins|buffer|branch|no path|parasitics|unannotated)' "$log"
+    grep -E '^(FIGURE|  |note|clock pins|spare flop|buffer|branch|no path|parasitics|unannotated)' "$log"
     if [ $result -ne 0 ] || ! grep -q '^PASS' "$log"; then
         grep -E '^(FAIL|Error|\[ERROR)' "$log" || echo "FAIL openroad stopped at the $corner corner, see $log"
         status=1
