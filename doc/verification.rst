@@ -53,7 +53,7 @@ run and through both resets:
   15 only with status DONE
 
 Register accesses use hop count 0 and expect DONE unless a test says
-otherwise. ``wait_ready`` reads ID until it returns DONE and 0xDDC1, and
+otherwise. ``wait_ready`` reads ID until it returns DONE and 0xDDC2, and
 accepts 0x00, LATE, BUSY, NOT_READY and DROPPED on the way for at most 64
 frames.
 
@@ -72,6 +72,53 @@ each release of rst_mod_n, the bench checks in every run:
   24 cycles after a frame boundary of the wake
 * bb_valid is low from 24 cycles after rst_mod_n falls until the monitor is
   armed again
+
+Clip flag
+~~~~~~~~~
+
+The bench keeps its own copy of STATUS bit 4 (output clipped) from the
+outputs it sees, and every STATUS access in every run is checked against it.
+A frame at 0x7FFF or 0x8000 may or may not have been clipped, so the model
+writes a clip file beside each expected file that reaches full scale
+(``clipped.hex`` beside ``expected.hex``, one digit per frame). The copy
+follows these rules:
+
+* A compared output that its clip file marks sets the copy. A compared
+  output at full scale with no clip file fails the run.
+* An output that is not compared (while a correction or a profile changes)
+  and lies at full scale on either rail leaves the copy open. Any other
+  output cannot have been clipped.
+* A STATUS write with bit 4 at 1 that returns DONE clears the copy.
+* A clip that comes while a STATUS access is in flight leaves that access
+  open, because the bench does not know the edge at which the register file
+  acts. The next read with no clip in flight settles the copy.
+* rst_mod_n clears the copy.
+
+Whenever the copy is settled, bit 4 of the read slot must equal it. The
+earlier tests see STATUS with bit 4 masked, so their expected values are
+unchanged. Every datapath run ends with a STATUS read, which must show bit 4
+set exactly when a compared output was clipped.
+
+Set and clear on one edge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file reads the addressed register one control edge before it
+performs a write (interface specification, section Read slot), so the read
+slot of a clearing STATUS write shows a clip only if the clip's edge S lies
+at least two control edges before the write's edge E. The bench cannot see E,
+but it can move it. The pulse segments of the clip case hold 12 isolated
+clipped frames, 32 frames apart. In trial k the clearing write's request rises
+k - 7 quarter-rate periods after S, plus half a clk_mod period to keep it off
+a clk_mod edge, so E moves exactly one control edge per trial. The flag is
+cleared ahead of each pulse if it is set, and read again after it. With a set
+that wins, the trials must give, in this order:
+
+* the slot clear and the flag set afterwards (E at or before S)
+* the slot and the flag clear in exactly one trial (E = S + 1)
+* the slot set and the flag clear (E at S + 2 or later)
+
+A clear that won over a set on its edge would give two trials with both
+clear, because the trial with E = S would join them.
 
 Frame numbering
 ~~~~~~~~~~~~~~~
@@ -127,8 +174,21 @@ their section in the interface specification.
        while running. TAP0 to TAP3 must read 0xF000, 0x7FFF, 0x7FFF and
        0xF000. After a park and a wake every output is compared with
        ``expected_rotated.hex``, at least 64 of them. Both rotator sums pass
-       both 16-bit limits in every 64 frames of that stretch.
-     - Output, Rotator, Estimator
+       both 16-bit limits in every 64 frames of that stretch. The run then
+       resets again and goes on with the clip case, which loads profiles 4
+       and 0 and runs constant levels in segments of 64 frames. STATUS bit 4
+       must read 0 after the reset and after the first output. It must be
+       set by a clip on I alone and on Q alone, stay set through unclipped
+       outputs and through a STATUS write with bit 4 at 0, clear on a write
+       with bit 4 at 1 and stay clear on unclipped outputs. It must stay
+       clear through outputs of exactly 32767 (profile 4) and exactly -32768
+       (profile 0), and be set by a clip by one (a rounded 32768 with profile
+       0) and by one frame whose I total reaches 32768 only through the
+       rounding's carry, amid outputs of exactly 32767. A clearing write is
+       then moved one quarter-rate edge later in each of 12 trials against
+       an isolated clipped frame (see below). The bit must be kept through a
+       park, cleared by a write while parked, and read 0 after rst_mod_n.
+     - Output, Rotator, Estimator, Register map
      - ``+test=saturation``
      - PASS
    * - reset_mod
@@ -203,15 +263,16 @@ their section in the interface specification.
      - ``+test=ring_phase``
      - PASS
    * - registers
-     - Reset value of all 128 addresses, the read slot of writes (the value
-       before the write, also for a STATUS bit that the write clears and for
-       CONTROL, GAIN and DELAY while running), field masks of the read-write
-       registers, writes to read-only and unlisted addresses, STATUS
-       write-one-to-clear, refusal of estimator writes and triggers while
-       parked, COEF_ADDRESS stepping across both banks and wrapping, frames
-       for later nodes (hop counts 1, 2 and 255) passed on and not performed,
-       a frame cut before byte 4 not performed, and the taps that follow GAIN
-       and DELAY writes (d = 32 and d = -32 give the exact Lagrange taps).
+     - Reset value of all 128 addresses (ID 0xDDC2, STATUS 0), the read
+       slot of writes (the value before the write, also for a STATUS bit that
+       the write clears and for CONTROL, GAIN and DELAY while running), field
+       masks of the read-write registers, writes to read-only and unlisted
+       addresses, STATUS write-one-to-clear, refusal of estimator writes and
+       triggers while parked, COEF_ADDRESS stepping across both banks and
+       wrapping, frames for later nodes (hop counts 1, 2 and 255) passed on
+       and not performed, a frame cut before byte 4 not performed, and the
+       taps that follow GAIN and DELAY writes (d = 32 and d = -32 give the
+       exact Lagrange taps).
      - Register map, Ring frame
      - ``+test=registers``
      - PASS
@@ -232,10 +293,19 @@ Results
 -------
 
 The last result column comes from ``signoff run signoff/marina_ddc.toml
---only design,bench`` with the rotator case, the exact first iteration, the
-park boundary and the read slot of writes in place: 16 of 16 bench items
-passed, and the workload run gave ``bench_full_rate_cycles_per_sample`` = 32.
-One run takes 0.04 s to 0.8 s, and all twelve take 2.3 s to 2.9 s together.
+--only design,bench,coverage,mutants -j 4`` on the RTL of commit 6fe4c3e (the
+output clip flag and ID 0xDDC2), with the clip files and the clip case in
+place. All four checks passed: 16 of 16 bench items, 96.2% of lines and
+94.0% of branches covered, and 30 of 30 mutants caught over all modules and
+16 of 20 in control logic. The workload run gave
+``bench_full_rate_cycles_per_sample`` = 32, and the twelve runs took 2.8 s
+together. gatesim was not run for this change here, and make signoff runs it
+on the final netlist.
+
+In the saturation run the clip flag was followed over 489 clipped outputs.
+The 12 trials of the set-and-clear sweep gave, in order, five with the slot
+clear and the flag set, one with both clear, and six with the slot set, so
+the set won on its own edge.
 
 The first runs of the bench found three faults, each fixed at its cause:
 
@@ -288,6 +358,22 @@ Each check was seen to fail on a bad expected value:
      - park fails at the first park, last rise after 7 cycles
    * - bench built to expect 0x0001 from the first GAIN_STEP write
      - registers fails, the write returned 0x0000
+   * - line 1121 of ``clip/clipped.hex`` (frame 1120, exactly 32767) marked
+       as an I clip
+     - saturation fails, ``STATUS reads 0x0001, with clipped expected 1``
+   * - line 1899 of ``clip/clipped_alt.hex`` (frame 1898, exactly -32768)
+       marked as a Q clip
+     - saturation fails the same way
+   * - line 1205 of ``clip/clipped.hex`` (the carry frame) marked as not
+       clipped
+     - saturation fails, ``STATUS reads 0x0011, with clipped expected 0``
+   * - ``saturation/clipped.hex`` removed
+     - saturation fails, ``frame 400 is at full scale and the case has no
+       clip file for it``
+   * - model whose clear wins over a set and which counts 32767 as clipped
+     - ``python3 model/test_model.py`` prints ``FAIL
+       test_clip_against_exact_full_scale``, ``FAIL test_clip_flag_rules``
+       and ``13 passed, 2 failed``
 
 Every run passed again with the values restored.
 
@@ -297,9 +383,14 @@ Coverage and mutants
 ``signoff run signoff/marina_ddc.toml --only coverage,mutants`` on commit
 4cbc9e5 passed both checks and left seven survivors. With the checks above,
 ``signoff run signoff/marina_ddc.toml --only mutants`` on the same draw
-caught 30 of 30 mutants over all modules and 16 of 20 in control logic. The
-four that still survive change no port that we could find, and none is
-answered by a change of the design:
+caught 30 of 30 mutants over all modules and 16 of 20 in control logic.
+The four that survive cannot be caught by any test, for the reasons given in
+the table. signoff's proof, which cuts out instances and has about a minute
+for each mutant, settled none of them. With the clip flag (commit 6fe4c3e)
+the draw is the same 50 mutants, because it follows each expression's own
+text, and none of them lies in the new logic. The same four survive. The
+flag's logic was therefore tried with faults of our own, listed after the
+table.
 
 .. list-table::
    :header-rows: 1
@@ -319,32 +410,114 @@ answered by a change of the design:
      - Caught in every run, because bb_valid no longer rises in t = 6 of
        the frame counted from the wake. The park check alone catches it as
        well: bb_clk then rises last 11 cycles after bb_valid instead of 7.
-   * - snapshot gather, local reset stuck low
-     - Survives. Every run passes with it, the exact first iteration
-       included. In a probe of four single iterations on tones from 3 to
-       120 MHz, each state was the same with and without the mutant. We
-       found no stimulus that changes the words that the estimator reads,
-       so we take it as equivalent at the ports.
+   * - snapshot gather, local reset stuck low (``second_half`` held at 0,
+       so the word registers load at every clk_half edge)
+     - Equivalent at the ports. word_a and word_b go only to the write data
+       of the two snapshot banks, which take them at clk_quarter edges. Both
+       gates follow open_next, and a quarter-rate slot is always a half-rate
+       slot, so every clk_quarter edge is a clk_half edge, and between two
+       clk_quarter edges exactly one other clk_half edge passes. That holds
+       across a park too, because the gates close and reopen together at a
+       quarter-rate slot. The original loads the words at every clk_half
+       edge with second_half low: those between two quarter-rate edges, and
+       all edges while its reset pipeline holds. Both versions load the same
+       value there. The mutant also loads at the clk_half edges that are
+       clk_quarter edges, where the bank takes the value from before the
+       edge, and the next clk_half edge loads both versions alike before
+       the next clk_quarter edge. Every word written to a bank is therefore
+       the same. The one exception is in the first few edges of a reset,
+       before the pipeline holds, when every gate passes every clk_mod edge.
+       A capture cut there may write a different word, but every iteration
+       writes all 256 addresses before it reads one, so that word is never
+       read.
    * - root cluster, reset value of the half-rate enable inverted
-     - Survives, equivalent at the ports. The half-rate branch then misses
-       its edges during the synchroniser's reset only. Its units still get
-       16 edges of core reset, more than their two reset flops need, and no
-       port shows a half-rate register in reset, because bb_valid is on the
-       quarter-rate branch.
+     - Equivalent at the ports. enable_half drives only the clk_half gate,
+       and the mutant changes it only at edges taken while the reset
+       synchroniser holds reset, so it removes the clk_half edges up to the
+       first edge after the synchroniser's release. No port is driven from
+       the half-rate branch in that time. From then on the branch gets the
+       same edges and the same inputs from the full-rate branch in both
+       versions: 16 edges of core reset, which bring every half-rate
+       register with a reset (correction registers, NCO and the reset
+       pipelines) to its reset value, and at least 15 more until the path
+       parks at the end of frame 0, since run is 0. The registers without a
+       reset form feed-forward chains. Counted in the RTL, the longest chain
+       from the comb input to a snapshot word is 29 half-rate edges (combs
+       16, I/Q alignment 4, correction FIR 5, rotator 2, gather 2), fewer
+       than the 31 or more edges before the park, so every register that
+       feeds the snapshot banks is the same in both versions when the path
+       first parks. The longer chains through the half-band reach bb_i and
+       bb_q only through the decimator after a wake, which the 16 flush
+       frames cover.
    * - register file, read data loaded in every phase instead of DECODE
      - Caught by the registers run. The read slot of a write must carry the
        value from before the write, and with the mutant the first GAIN_STEP
        write returned its own data (0xC3A5).
    * - register file, request fields taken in every idle cycle
-     - Survives, equivalent at the ports. The node holds the fields from
-       byte 3 and raises the request at byte 4, so they are stable whenever
-       the register file sees the request, and both versions take the same
-       value in the cycle that starts the access.
-   * - estimator, operand register enable stuck at 1
-     - Survives, equivalent at the ports. The operand is used only in the
-       tagged cycles, in which it loads the same value either way. The state
-       after each of the 16 iterations of both estimator runs was the same
-       with and without the mutant.
+       (``access_write``, ``access_address`` and ``access_data`` load at
+       every edge in IDLE)
+     - Equivalent at the ports, for any value of the request fields. The
+       phase sequence does not depend on the fields outside PERFORM. Both
+       versions load them at the edge that leaves IDLE on a high
+       ``request_sync``, and neither loads them in DECODE, PERFORM,
+       COEFFICIENT or WAIT_LOW, so they differ only while the phase is IDLE.
+       In IDLE they reach no register: read_data loads only in DECODE, and
+       CONTROL, STATUS, the coefficient registers, the estimator commands and
+       the state words change only in PERFORM or COEFFICIENT. Every output of
+       the register file is one of these registers or, for busy, decoded
+       from the phase, so none differs.
+   * - estimator, operand register enable stuck at 1 (left_x, right_x,
+       left_y and right_y load at every edge)
+     - Equivalent at the ports. An accumulator takes ``pair_sum`` only at
+       an edge where sum_tag holds its tag. sum_tag took that tag through
+       product_tag and operand_tag from tag_next at edge e, three edges
+       earlier, where both versions loaded the operands, because tag_next
+       was not idle. The products of edge e + 1 and the pair sum of edge
+       e + 2 are made from those operands alone, so the accumulated value is
+       the same. The operands feed nothing but the products, and
+       the products nothing but the pair sum. Loads at idle edges change
+       only products and pair sums that no register takes.
+
+The clip flag's logic lies outside signoff's draw, so we put nine faults into
+a scratch copy of the RTL, each switched on by a plusarg of its own, and
+repeated the saturation run with each. The run without a fault passed, and
+every fault failed it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - fault
+     - saturation run
+   * - a clear wins over a set on the same edge
+     - ``trial 5 breaks the order of outcomes: 01 01 01 01 00 00 10 10 10
+       10 10 10``
+   * - a sample that rounds exactly to 32767 or -32768 counts as clipped
+     - ``STATUS reads 0x0011, with clipped expected 0``
+   * - clip taken from the total shifted by 18 bits, without the rounding's
+       carry
+     - ``STATUS reads 0x0001, with clipped expected 1`` (the carry frame)
+   * - flag set by the totals without the output strobe
+     - ``STATUS reads 0x0010, with clipped expected 0``
+   * - Q rail left out
+     - ``STATUS reads 0x0001, with clipped expected 1``
+   * - a STATUS write with bit 4 at 0 clears it
+     - ``STATUS reads 0x0001, with clipped expected 1``
+   * - flag not held after the clip
+     - ``STATUS reads 0x0001, with clipped expected 1``
+   * - no reset
+     - ``STATUS reads 0x0010, with clipped expected 0``
+   * - clear only while running
+     - ``STATUS reads 0x0010, with clipped expected 0``
+
+Review draws with ``signoff run signoff/marina_ddc.toml --only mutants
+--seed N`` for N = 2, 3 and 4 took two mutants in the clip logic: the
+constant 32767 of the clip comparison with bit 4 inverted (seed 2), and bit
+20 of the I total inverted in the clip's rounding (seed 4). The saturation
+run caught both. These draws are not the sign-off draw, and their survivors
+elsewhere are not answered here: seed 2 caught 12 of 20 in control logic,
+below the bar of 14, seed 3 passed both bars, and seed 4 caught 24 of 30
+over all modules, below the bar of 26.
 
 Running the bench
 -----------------
@@ -437,11 +610,14 @@ Each check was seen to fail on the bad input in the table.
      - ``chain 1: 2142 flops, 2175 bits checked, 1087 wrong``, the other
        chains 0 wrong, then ``FAIL``
    * - four-state reset
-     - no control output unknown after reset
+     - no control output unknown after reset, and ID (0xDDC2) and STATUS
+       read back known over the ring, STATUS bit 4 at 0
      - ``python3 scripts/four_state_sim.py --netlist 6_final.v``
-     - the trial netlist with the D pin of ``root_count[0]`` left open
+     - the trial netlist with the D pin of ``root_count[0]`` left open; the
+       RTL with the clip flag's reset removed; the RTL with ID 0xDDC1
      - ``bb_clk is unknown`` from 206 ns on, ``4543 checks, 2842 unknown``,
-       then ``FAIL``
+       then ``FAIL``; ``STATUS output clipped is x after reset`` and ``FOUR
+       STATE FAIL``; ``ID reads ddc1, not ddc2`` and ``FOUR STATE FAIL``
    * - idle power ratio
      - idle standard-cell power at most 15% of full load
      - ``scripts/power_ratio.sh 6_final.odb OUT``
@@ -572,7 +748,13 @@ runs in runs/. In run 14 (release 1.0) ``scripts/measure.sh`` printed ``6
 passed, 0 failed``. In run 16 (release 1.1) it printed ``6 passed, 1
 failed``, the spare-cell distance missing its limit by 0.12 um, with the
 four-state bench and the scan shift through all four chains passing on the
-routed netlist. The figures below come from the routing trial (run 07, ``6_final.odb`` with
+routed netlist. Release 1.2's four-state bench also reads ID and STATUS over
+the ring after both resets, before run is written, because the datapath's
+unknown outputs would reach the clip flag once the path runs. On the ECO'd
+netlist of run 17 it printed ``ID ddc2 and STATUS 0000 after reset, 0
+register faults`` and passed, so the spare flop that holds the flag is known
+after reset. The new flag is not a scan flop, so the scan shift check counts
+the same 6,487 flops as in release 1.1. The figures below come from the routing trial (run 07, ``6_final.odb`` with
 its own ``6_final.spef``), not from a sign-off database. Its placement is
 older than the main flow's and its scan inputs drive no pin. The scan shift
 was therefore also run on the main flow's placed database, whose chains are
