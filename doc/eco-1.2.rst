@@ -147,8 +147,10 @@ eco_read_data0       read_data[0] next, ID bit 0 clear                          
 The flag is spare_4_4_flop (DFFHQNx1), the cluster nearest the register
 file. Its clock comes from clkbuf_leaf_2_clk_control, 5.75 um from the
 cluster and the leaf of read_data[4] (views/marina_ddc_spare_clusters.csv). It
-has no reset pin, so the local reset clears it through its D logic, as it
-clears STATUS bits 2 and 3. It is not a scan flop and is on no chain,
+has no reset pin, so the register file's local reset clears it through its D
+logic, as it clears STATUS bits 2 and 3. That reset is rst_core_n, the core
+reset of the quarter-rate and control branches, two control edges later, and
+no output sample is strobed before it is released. It is not a scan flop and is on no chain,
 so scan can neither load nor observe it. Faults in the read path, the STATUS
 decode and the ID gates end at read_data registers, which are on chains, and
 scan sees them. Faults in the clip logic and in the flag's set, clear and

@@ -677,6 +677,34 @@ cell set to PLACED, a NOR2x2 in place of a NOR2x1, an extra
 ``spare_2_2_inv_2``, and spare cells moved into a coefficient bank's halo and
 to 1 um from the root gates.
 
+With ``--edits LIST`` (``scripts/measure.sh`` passes the release's edit list
+in SPARE_EDITS) the check takes the spares that the list connects as in use.
+Their rewired pins must be on the nets that the list names and their outputs
+may drive loads, while master, FIRM, do-not-touch and the clearances still
+hold. Every other spare is held to its ties as before. Release 1.1's database
+with release 1.1's trial list (``eco/spare_trial.edits``) failed with
+``spare_4_4_nand_0/A is on spare_4_4_high, the edit list leaves it on
+u_ring_node/_015_``, because that database does not carry the edit. A copy
+that carries it and also has ``spare_2_2_nor_0/A`` rewired, which the list
+does not name, failed with ``spare_2_2_nor_0/A is on u_ring_node/_015_,
+planned spare_2_2_low``. On run 17's database with release 1.2's list the
+check found the 52 used spares as listed and failed only on the distance.
+
+The metal-only stage refuses an edit list that leaves an input open or a net
+with loads and no driver, before routing. Run on release 1.1's database,
+``tests/cases/metal_eco/floating_input.edits`` stopped with ``input
+spare_3_5_nand_1/A ends with no net`` and
+``tests/cases/metal_eco/no_driver.edits`` with ``net eco_undriven ends with
+1 load and no driver``, each followed by ``1 fault in ..., nothing routed``.
+
+Release 1.2's flag flop (``spare_4_4_flop``) is not a scan flop and is on no
+chain, so the scan shift check counts release 1.1's 6,487 flops. Scan
+patterns can neither load nor observe the flag: faults in the clip logic and
+the flag's set, clear and hold logic (40 of the 51 new gates) are covered
+only by functional tests, the bench's clip case and a STATUS read on the
+tester. The read path, the STATUS decode and the ID gates end at scanned
+read_data registers.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 56 20
