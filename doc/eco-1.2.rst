@@ -33,7 +33,8 @@ control branch is gated too, so idle power is unchanged.
 RTL difference
 --------------
 
-The RTL change is the reason for this release (commit 6fe4c3e):
+The RTL changes with the function (commit 6fe4c3e), and the netlist of the
+base stays release 1.1's:
 
 * output_stage gains the output clipped, the strobe with either rail
   saturated, by the same rounding as the outputs.
