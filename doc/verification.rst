@@ -30,6 +30,8 @@ Clocks and stimulus
   chosen time.
 * Line n of ``mod_data.hex`` is presented at rising edge n and changes at the
   falling edge before it. After the last line the last word is held.
+* A run can feed channel B with channel A's codes, by copying the low byte
+  of every word into the high byte.
 * A run can go on with a second case. rst_mod_n then falls 100 ps after an
   edge, line 0 of the new case goes out at the next edge (edge S), and the
   release follows edge S + R, so the case sees the same timing as in a run of
@@ -72,6 +74,12 @@ each release of rst_mod_n, the bench checks in every run:
   24 cycles after a frame boundary of the wake
 * bb_valid is low from 24 cycles after rst_mod_n falls until the monitor is
   armed again
+
+bb_clk must also be low after the second rising clk_mod edge that follows
+every fall of rst_mod_n, armed or not. The synchroniser takes the reset
+without waiting for an edge, so the first edge clears the phase count and
+opens every gate. A fall within 50 ps of a rising edge is not checked,
+because either edge may take it.
 
 Clip flag
 ~~~~~~~~~
@@ -245,12 +253,19 @@ their section in the interface specification.
        stimulus makes certain. It then enables
        the estimator and reads the state after 16 iterations. d must lie
        within A +- B, the offset within C +- D and the gain within two steps
-       of 16384 / 0.95.
+       of 16384 / 0.95. Two more iterations follow, each read as soon as
+       ITERATIONS moves. GAIN must already hold its new value then and keep
+       it 24 frames later, and the second value must differ from the first
+       by exactly one step.
      - DR-3, Estimator
      - ``+test=estimator_narrow``
      - PASS
    * - estimator_wide
-     - As estimator_narrow, with one-sided wideband noise.
+     - As estimator_narrow, with one-sided wideband noise, up to the 16
+       iterations. Channel B then gets channel A's codes, the estimator is
+       disabled until busy clears, and GAIN 0x4000, DELAY 0 and the offset
+       0x003F00 are written. One triggered iteration must leave GAIN, OFFSET
+       and INCREMENT as written (Coverage and mutants, below).
      - DR-3
      - ``+test=estimator_wide``
      - PASS
@@ -270,9 +285,11 @@ their section in the interface specification.
        addresses, STATUS write-one-to-clear, refusal of estimator writes and
        triggers while parked, COEF_ADDRESS stepping across both banks and
        wrapping, frames for later nodes (hop counts 1, 2 and 255) passed on
-       and not performed, a frame cut before byte 4 not performed, and the
-       taps that follow GAIN and DELAY writes (d = 32 and d = -32 give the
-       exact Lagrange taps).
+       and not performed, a frame cut before byte 4 not performed, the
+       taps that follow GAIN and DELAY writes (d = 32, d = -32 and d = -15
+       give the exact Lagrange taps), and a coefficient write while parked
+       right after an access that still saw run set, which must not be
+       refused.
      - Register map, Ring frame
      - ``+test=registers``
      - PASS
@@ -285,6 +302,12 @@ their section in the interface specification.
        rst_mod_n during its acknowledge is not repeated. COEF_DATA3 writes
        cut by rst_ring_n at bytes 2 to 11 are performed at most once and
        never when the reset comes before byte 4, and the next access works.
+       In four more trials clk_ring pauses for 250 ns after the request of a
+       GAIN_STEP write while rst_mod_n pulses for 20 ns, so the request is
+       still up when the register file leaves reset and when the path parks.
+       The frame must return DONE, LATE or DROPPED and the next accesses
+       must work. The trials move the fall of the request over the four
+       clk_mod cycles of a quarter-rate period.
      - DR-5, R2-3, Resets
      - ``+test=reset_access``
      - PASS
@@ -301,6 +324,17 @@ place. All four checks passed: 16 of 16 bench items, 96.2% of lines and
 ``bench_full_rate_cycles_per_sample`` = 32, and the twelve runs took 2.8 s
 together. gatesim was not run for this change here, and make signoff runs it
 on the final netlist.
+
+With the checks added for the review draws (Coverage and mutants, below),
+the same command on the RTL of commit bba01cf passed all four checks again:
+16 of 16 bench items, 96.5% of lines and 94.4% of branches covered, and 30
+of 30 mutants caught over all modules and 16 of 20 in control logic, with
+the same four survivors. The twelve runs took 2.5 s together. In
+estimator_narrow the settled gain read 17280 after iteration 18, one step
+from its value after iteration 17. The mirrored iteration 18 of
+estimator_wide kept GAIN 0x4000 and the offset 0x003F00, and all four
+paused-ring trials of reset_access returned DROPPED. gatesim has not been
+run with these checks.
 
 In the saturation run the clip flag was followed over 489 clipped outputs.
 The 12 trials of the set-and-clear sweep gave, in order, five with the slot
@@ -370,6 +404,10 @@ Each check was seen to fail on a bad expected value:
    * - ``saturation/clipped.hex`` removed
      - saturation fails, ``frame 400 is at full scale and the case has no
        clip file for it``
+   * - scratch copy of the register file that judges a coefficient write
+       in DECODE, on the bank verdict of the access before
+     - registers fails, ``register 0x02 reads 0x0004, expected 0x0000``,
+       and profile passes
    * - model whose clear wins over a set and which counts 32767 as clipped
      - ``python3 model/test_model.py`` prints ``FAIL
        test_clip_against_exact_full_scale``, ``FAIL test_clip_flag_rules``
@@ -514,10 +552,149 @@ Review draws with ``signoff run signoff/marina_ddc.toml --only mutants
 --seed N`` for N = 2, 3 and 4 took two mutants in the clip logic: the
 constant 32767 of the clip comparison with bit 4 inverted (seed 2), and bit
 20 of the I total inverted in the clip's rounding (seed 4). The saturation
-run caught both. These draws are not the sign-off draw, and their survivors
-elsewhere are not answered here: seed 2 caught 12 of 20 in control logic,
-below the bar of 14, seed 3 passed both bars, and seed 4 caught 24 of 30
-over all modules, below the bar of 26.
+run caught both. These draws are not the sign-off draw. Seed 3 passed both
+bars, while seed 2 caught 12 of 20 in control logic, below the bar of 14,
+and seed 4 caught 24 of 30 over all modules, below the bar of 26.
+
+Their 21 survivors led to the checks added to registers, estimator_narrow,
+estimator_wide and reset_access, and to the bb_clk check after each fall of
+rst_mod_n (see the test plan and Output checks). With the bench as it is
+now, ``--seed 2 -j 4`` caught 29 of 30 mutants over all modules and 16 of
+20 in control logic, so it passes both bars. ``--seed 4 -j 4`` caught 25 of
+30 over all modules and 16 of 20 in control logic, so it is still one short
+of the bar over all modules. The table gives the answer for each survivor
+of the first runs: seven are caught, four are equivalent at the ports and
+ten are open. An open mutant is one that no run catches and that we could
+not show to be equivalent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - survivor
+     - answer
+   * - seed 2, all: Lagrange table, bit 3 of T2 in the row for d = -15
+     - Caught by registers. With GAIN 0x2000, DELAY -15 must give TAP0 to
+       TAP3 0x0373, 0x21CA, 0xF996 and 0x012F (the model's taps), and TAP2
+       read 0xF992.
+   * - seed 2, all: reset synchroniser, output flop without its
+       asynchronous reset
+     - Caught by reset_mod, reset_access and saturation. The mutant takes
+       rst_mod_n one edge late, so bb_clk was still high after the second
+       edge of a reset.
+   * - seed 2, control: root cluster, ready_q stuck at 1
+     - Caught by reset_access, in the first paused-ring trial: every frame
+       after it returned NOT_READY. Without the ready term the control gate
+       closes when the held request falls, the register file never sees it
+       low and stays in WAIT_LOW with ready low.
+   * - seed 2, control: estimator, current_b loaded at every edge but the
+       one with read_valid
+     - Caught by estimator_wide (GAIN 0x3FC0 after the mirrored iteration).
+       current_b still holds the word before in cycle 4, so the power slot of
+       each early sample pairs A's word w with B's word w - 1.
+   * - seed 2, control: estimator, ``power_sum[41]`` inverted as the
+       condition that lowers the gain, so a zero power sum lowers it and a
+       negative one keeps it
+     - Caught by estimator_narrow (the settled gain stayed at 17280 for an
+       iteration) and estimator_wide (a zero power sum lowered GAIN to
+       0x3FC0).
+   * - seed 2, control: estimator, bit 4 of ``frame_count + 1`` inverted
+     - Caught by estimator_narrow and estimator_wide. The count then takes
+       frame 289 fifteen frames before frame 288, so ITERATIONS moves before
+       the update: GAIN read 0x4380 right after iteration 17 and 0x4340 24
+       frames later. The mirrored iteration gave 0x3FC0.
+   * - seed 4, all: rotator, bit 8 of phi's reset value inverted
+     - Caught by estimator_wide. phi then stays at 0x000100, so the offset
+       0x003F00 gives angle 1 instead of 0 and B is rotated against A (GAIN
+       read 0x4040 after the mirrored iteration).
+   * - seed 2, control: estimator, pending set at every edge without a
+       state change
+     - Equivalent at the ports. pending is then set at every cycle-1 edge,
+       so the estimator takes a snapshot and applies it in every frame.
+       Whenever the original takes one, the mutant takes the same one,
+       because a state change at any edge leaves pending set in both. An
+       extra take comes only when no state change happened since the last
+       take, so it copies a state equal to the last snapshot. The taps made
+       from it are the same, and the correction registers load the words
+       they already hold. After reset the first extra take copies gain 1.0,
+       d = 0 and offset and increment 0, which give exactly the reset taps.
+   * - seed 2, control: estimator, right_x loaded at every edge
+     - Equivalent at the ports, by the argument for the operand register
+       enable in the table above.
+   * - seed 2, control: register file, access_write inverted at the
+       register's output, its own hold path included
+     - Equivalent at the ports. The register then toggles at every edge at
+       which it is not loaded. It is loaded from request_write on the edge
+       that leaves IDLE, toggles on the DECODE edge, and so shows the loaded
+       value in PERFORM, which always comes two edges after the load. Every
+       reader of access_write (the write decodes, state_commit, the register
+       writes, the coefficient request and the clip clear) acts only in
+       PERFORM.
+   * - seed 4, all: snapshot gather, bit 25 of word_b inverted on the hold
+       edges (the mux input that keeps the word)
+     - Equivalent at the ports. The word registers hold on the clk_half
+       edges with second_half high, which are the clk_quarter edges, and the
+       bank takes the value from before such an edge. The inverted bit lives
+       only until the next clk_half edge loads the word again, before the
+       next clk_quarter edge. As for the local reset of the gather above, a
+       word written in the first edges of a reset is never read.
+   * - seed 2, all: correction FIR, bit 4 of the tap 0 product on Q stuck
+       at 0
+     - Open. Tap 0 is 0 in the identity correction, so the product is 0 in
+       every run except the rotator case and the estimator runs. There the
+       fault moves an FIR output by one LSB in about one sample in 2,000 and
+       shows only through the rounding of the later stages, and no compared
+       output and no sign of the estimator changed.
+   * - seed 4, all: correction FIR, bit 8 of the tap 2 product on Q stuck
+       at 0
+     - Open, for the reason of the row above. Tap 2 is 0 in the identity
+       correction, and with other taps about one FIR output in 128 moves by
+       one LSB.
+   * - seed 4, all: Q adder tree, bit 3 of one partial sum inverted
+     - Open. The total moves by 8, which the output stage rounds away
+       unless the total lies within 8 of a rounding step, about one output
+       in 33,000. No compared output does. A case for it needs a profile and
+       a stimulus whose Q total is known to land there.
+   * - seed 2, control: register file, profile loaded in every phase but
+       PERFORM
+     - Open. profile then takes a CONTROL write one control edge early, in
+       DECODE, and again with the same value until the next access. The
+       frame counter takes profile only on the last quarter-rate edge of a
+       frame, so the switch moves one frame earlier only when the write's
+       PERFORM edge is that edge. A check needs the exact edge of a CONTROL
+       write, which the ports do not show, and the profile run accepts a
+       switch within 12 frames of the write.
+   * - seed 4, all: register file, FREQ_STEP loaded in every phase but
+       PERFORM
+     - Open, for the same reason. The estimator reads freq_step only on its
+       update edge (frame 288, cycle 5), so the mutant differs only when
+       that edge is the PERFORM edge of a FREQ_STEP write and Cq is not
+       zero.
+   * - seed 4, all: root cluster, busy_q stuck at 1; seed 4, control:
+       register file, busy with its DECODE term stuck at 1, and with its
+       PERFORM term stuck at 1
+     - Open. All three keep the control gate open at every quarter-rate
+       slot. Where the original closes it, the path is parked and the
+       register file waits in IDLE, and the extra edges only refresh
+       running_q and the coefficient port's running_held, which every access
+       refreshes before it reads them, and may read one coefficient word,
+       which the flush after the wake covers. They do change one thing: a request
+       that rises in the clk_mod cycle of the gate's decision is taken one
+       control edge earlier, so the access ends four clk_mod cycles sooner
+       and a wake can come one frame earlier. The interface specification
+       gives no latency that exact, so no check at the ports can tell.
+   * - seed 4, control: correction registers, increment loaded at every
+       half-rate edge without apply
+     - Open. increment then follows new_increment from the take in cycle 1,
+       about 14 half-rate edges before the apply, so phi gains about 14
+       times the change of the increment. Only the registers run changes the increment
+       while running, and it compares no outputs. Catching it needs a case
+       with a frequency update and the outputs compared across it.
+   * - seed 4, control: estimator, apply stuck at 1
+     - Open. The correction registers then take new_taps half by half as it
+       is computed and the NCO words at the take, up to a frame before the
+       apply. Only the frames right after a change of the correction differ,
+       and no run compares them (the rotator case parks and wakes first).
 
 Running the bench
 -----------------
