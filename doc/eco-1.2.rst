@@ -174,6 +174,12 @@ changed, 114 nets rerouted, 0 left unrouted and 0 routing violations.
 Detailed routing took 12 minutes and the whole stage with fill and GDS about
 29 minutes on a loaded machine.
 
+Run 18, the release run, rebuilt the base from release 1.1's tree (its
+ECO'd database again c4fbcb08) and applied the list to it. Its ECO'd database
+is run 17's byte for byte (SHA-256 91f7cdeb), and its own sign-off repeated
+the proofs below (runs/18_release_run.rst), so the figures here are the
+release's.
+
 Proofs on run 17's database:
 
 * equiv against make proof-synth (the changed RTL, synthesised only

@@ -195,6 +195,26 @@ hold slack. Placed figures use ideal clocks.
      - 0
      - 0 (signoff drc)
      - 13,890.5; 57.4% utilization
+   * - 17
+     - release 1.2's metal-only ECO on run 16's database, and the tail of
+       make signoff on it
+     - ECO'd GDS, views; SIGNOFF PASS (lock, frozen, rtl, equiv), project checks 6 of 7 (spare distance), views read-back pass, base-layer XOR pass
+     - +97.0 (signoff, SS)
+     - 0
+     - +32.8 SS, +9.6 FF (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 13,890.5; 57.4% utilization
+   * - 18
+     - release run of release 1.2: make signoff from a clean clone of
+       ffb6dc9, base rebuilt from release 1.1's tree
+     - base equal to release 1.1's, ECO'd GDS, views; SIGNOFF PASS, --release PASS, project checks 6 of 7 (spare distance), views read-back pass, base-layer XOR pass
+     - +97.0 (signoff, SS)
+     - 0
+     - +32.8 SS, +9.6 FF (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 13,890.5; 57.4% utilization
 
 Records:
 
@@ -216,3 +236,5 @@ Records:
 * ``15_spare_cells.rst``
 * ``16_release_run.rst`` (with ``16_metal_eco_trial.rst``, the trial of the
   metal-only ECO stage)
+* ``17_release_1_2_development.rst``
+* ``18_release_run.rst``

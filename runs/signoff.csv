@@ -7,11 +7,11 @@ marina_ddc,core_area_um2,29560.7
 marina_ddc,die_area_um2,30477.3
 marina_ddc,excepted_endpoints,188
 marina_ddc,exceptions,20
-marina_ddc,hold_slack_ns,0.009613
+marina_ddc,hold_slack_ns,0.009632
 marina_ddc,max_delays_ns,2.2889
 marina_ddc,period_ns,0.8889
-marina_ddc,power_mw,56.5722
-marina_ddc,setup_slack_ns,0.097045
-marina_ddc,synth_cells,106801
-marina_ddc,timed_endpoints,27563
-marina_ddc,wire_length_um,406992
+marina_ddc,power_mw,56.5746
+marina_ddc,setup_slack_ns,0.097046
+marina_ddc,synth_cells,106426
+marina_ddc,timed_endpoints,27565
+marina_ddc,wire_length_um,408764
