@@ -56,7 +56,10 @@ What is not met or not done:
   also moved wires beside the new nets; a later ECO that must keep masks
   needs routing with those layers held.
 * The flag's flop is off the scan chains, so scan does not cover the clip and
-  flag logic (doc/integration.rst, Scan).
+  flag logic (doc/integration.rst, Scan). It is clocked from a leaf of the
+  control branch, not the quarter-rate branch: both are clk_div4, but only
+  the control branch runs for a ring access while parked, where a clear would
+  otherwise be lost (doc/eco-1.2.rst).
 * Four mutants in control logic survive signoff's draw (80% killed); for each,
   doc/verification.rst shows why no test can catch it. Review draws with other
   seeds found weaker spots in older logic. The bench at the head (commit
@@ -64,8 +67,8 @@ What is not met or not done:
   bars, and seed 4 catches 25 of 30 over all modules against a bar of 26.
   Ten of their survivors are open and listed in doc/verification.rst. The
   release run did not run these checks, and gatesim has not run them.
-* CI takes about half an hour from a clean clone, against the 20 minutes aimed
-  at (below).
+* CI took 24 minutes from a clean clone, against the 20 minutes aimed at
+  (below).
 
 Sign-off timing is flat, since marina_ddc is one level. Figures resting on the
 SRAMs' typical-only timing views or their power (paths that touch an SRAM,
