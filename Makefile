@@ -33,43 +33,47 @@ ORFS4 = $(ORFS) NUM_CORES=4
 # leaves them alone after a fresh checkout too.
 STAGE = $(PYTHON_EXE) scripts/stage_stamp.py --project $(CURDIR) --cores "$(CORES)"
 
-# BASE LAYERS
+.PHONY: synth floorplan place global-place cts route final eco stale clean-stale
 
-# Release 1.2 changes metal only. Its base is release 1.1's layout, which that
-# release's own tree (flow, constraints and RTL) builds, taken from git, so
-# that a change in rtl/ starts no synthesis of the base. The stages run in
-# that tree and write to this work area.
-BASE_COMMIT = 673e2476b90b8c5a97deada68bbad3421ed445c4
-BASE_TREE   = $(CURDIR)/build/base_tree
-BASE        = $(MAKE) --no-print-directory -C $(BASE_TREE) WORK_HOME=$(WORK_HOME)
+synth:
+	$(STAGE) synth -- $(ORFS)
 
-.PHONY: base-tree synth floorplan place global-place cts route final eco stale clean-stale
+floorplan:
+	$(STAGE) floorplan -- $(ORFS)
 
-base-tree:
-	@git -C $(CURDIR) cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null \
-		|| { echo "base-tree: commit $(BASE_COMMIT) is not in this clone's history"; exit 1; }
-	@if [ "$$(cat $(BASE_TREE)/.base_commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
-		rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) \
-		&& git -C $(CURDIR) archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE) \
-		&& echo $(BASE_COMMIT) > $(BASE_TREE)/.base_commit \
-		&& echo "base-tree: release 1.1 tree at $(BASE_TREE)"; \
-	fi
+place:
+	$(STAGE) place -- $(ORFS)
 
-synth floorplan place global-place cts route final eco stale clean-stale: base-tree
-	$(BASE) $@
+# CI stops after global placement, where the scan chains are stitched
+global-place:
+	$(STAGE) place --goal 3_3_place_gp -- $(ORFS)
 
-# PROOF NETLIST
+cts: place
+	$(STAGE) cts -- $(ORFS)
 
-# signoff's equiv compares the ECO'd layout with a synthesis of this tree's
-# RTL, made by the same flow settings in a work area of its own and used for
-# nothing else
-PROOF_HOME = $(CURDIR)/build/proof
-PROOF      = $(PROOF_HOME)/results/asap7/marina_ddc/base
+route: cts
+	$(STAGE) route -- $(ORFS)
 
-.PHONY: proof-synth
+final: route
+	$(STAGE) finish -- $(ORFS)
 
-proof-synth:
-	$(STAGE) synth -- $(ORFS) WORK_HOME=$(PROOF_HOME)
+# The routed database gets its last repairs by ECO (flow/eco/repair.tcl) in a
+# flow variant of its own, which ORFS then fills and finishes
+eco: final
+	bash flow/eco/eco.sh $(WORK_HOME) $(ORFS) NUM_CORES=8
+
+# Which stages are current, and which would be rebuilt and why
+stale:
+	$(STAGE) finish --report -- $(ORFS)
+
+clean-stale:
+	$(STAGE) finish --no-run -- $(ORFS)
+
+# RELEASE 1.2
+
+# Release 1.2 is release 1.1's base layers with a metal-only patch. Its own
+# commit builds and signs it off: git worktree add ../release-1.2 ffb6dc9,
+# then make signoff there.
 
 # METAL-ONLY ECO
 
@@ -79,7 +83,7 @@ proof-synth:
 .PHONY: metal-eco metal-eco-compare
 
 ECO_BASE    = $(FINAL)
-ECO_EDITS   = eco/release-1.2.edits
+ECO_EDITS   =
 ECO_WORK    = $(CURDIR)/build/metal_eco
 ECO_RESULTS = $(ECO_WORK)/results/asap7/marina_ddc/metal_eco
 
@@ -95,6 +99,21 @@ metal-eco-compare:
 		--threads 4 || status=1; \
 	exit $$status
 
+# PINS
+
+# Release 1.3 and later keep release 1.2's pins. flow/pins.tcl is generated
+# from that release's abstract in git, and the check compares an abstract or
+# a database with it.
+PIN_COMMIT = ffb6dc9
+
+.PHONY: pin-file pins-check
+
+pin-file:
+	$(PYTHON_EXE) scripts/pin_file.py views/marina_ddc.lef --commit $(PIN_COMMIT) --release 1.2 --output flow/pins.tcl
+
+pins-check:
+	$(PYTHON_EXE) scripts/pins_compare.py --commit $(PIN_COMMIT) views/marina_ddc.lef $(VIEWS_OUT)/marina_ddc.lef
+
 # CHECKS AFTER GLOBAL PLACEMENT
 
 .PHONY: check-floorplan early
@@ -102,6 +121,7 @@ metal-eco-compare:
 check-floorplan: global-place
 	$(OPENROAD) -no_splash -exit -threads 4 -python scripts/check_floorplan.py \
 		--synth $(RESULTS)/1_synth.odb --placed $(RESULTS)/3_3_place_gp.odb --config flow/config.mk
+	$(PYTHON_EXE) scripts/pins_compare.py --commit $(PIN_COMMIT) views/marina_ddc.lef $(RESULTS)/3_3_place_gp.odb
 
 EARLY_OUT = build/signoff/marina_ddc.early
 
@@ -130,19 +150,19 @@ unit-image: place
 	$(OPENROAD) -no_splash -exit -python flow/unit_image.py $(RESULTS)/3_place.odb \
 		runs/marina_ddc_units.png --label "$(notdir $(WORK_HOME)), 3_place.odb"
 
-final-image: metal-eco
-	$(PYTHON_EXE) flow/layout_image.py --def $(ECO_RESULTS)/6_final.def $(IMAGE_VIEWS) \
+final-image: eco
+	$(PYTHON_EXE) flow/layout_image.py --def $(FINAL)/6_final.def $(IMAGE_VIEWS) \
 		--png runs/marina_ddc_final.png
 
 # SPARE-CELL MAP
 
 .PHONY: spare-map
 
-SPARE_MAP_DATABASE = $(ECO_RESULTS)/6_final.odb
+SPARE_MAP_DATABASE = $(FINAL)/6_final.odb
 
 spare-map:
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/spare_map.py $(patsubst $(CURDIR)/%,%,$(SPARE_MAP_DATABASE)) \
-		--map views/marina_ddc_spare_map.csv --clusters views/marina_ddc_spare_clusters.csv --edits $(ECO_EDITS)
+		--map views/marina_ddc_spare_map.csv --clusters views/marina_ddc_spare_clusters.csv $(if $(ECO_EDITS),--edits $(ECO_EDITS))
 
 # MODEL AND VECTORS
 
@@ -177,43 +197,32 @@ SIGNOFF_OUT      = build/signoff/marina_ddc
 SIGNOFF_ARGS     =
 VIEWS_OUT        = build/views/out
 VIEWS_PARASITICS = build/signoff/marina_ddc.parasitics
-SIGNED           = $(patsubst $(CURDIR)/%,%,$(ECO_RESULTS))
-SIGNOFF_VARS     = -D results=$(SIGNED) -D base=$(patsubst $(CURDIR)/%,%,$(ECO_BASE)) \
-		   -D proof=$(patsubst $(CURDIR)/%,%,$(PROOF))
+SIGNED           = $(patsubst $(CURDIR)/%,%,$(FINAL))
 
-# The signed-off database is the release's metal-only ECO of the base
-# layers. The views need signoff's extraction of it, and they must exist
-# before the whole run, whose rebuilt check compares them with the committed
-# ones. So a run of the extraction alone comes first.
-views: metal-eco
-	signoff run signoff/marina_ddc.toml $(SIGNOFF_VARS) --only parasitics -j 2 --out $(VIEWS_PARASITICS)
+# The views need signoff's extraction of the final database, and they must
+# exist before the whole run, whose rebuilt check compares them with the
+# committed ones. So a run of the extraction alone comes first.
+views: eco
+	signoff run signoff/marina_ddc.toml -D results=$(SIGNED) --only parasitics -j 2 --out $(VIEWS_PARASITICS)
 	bash scripts/views.sh $(SIGNED) $(VIEWS_PARASITICS) $(VIEWS_OUT)
 
-# The proof netlist is synthesised beside the base flow, and the GDS XOR
-# against the base runs beside the views. Then the whole sign-off run, then
-# the project's checks of what it does not measure, which read its extracted
-# parasitics and its power, beside the read-back of the views. Each runs when
-# an earlier one fails, and each failure fails the target.
-signoff:
-	mkdir -p build/logs
-	$(MAKE) --no-print-directory proof-synth > build/logs/proof_synth.log 2>&1 & proof=$$!; \
-	$(MAKE) --no-print-directory metal-eco; \
+# The whole sign-off run, then the project's checks of what it does not
+# measure, which read its extracted parasitics and its power, beside the
+# read-back of the views. Each runs when an earlier one fails, and each
+# failure fails the target.
+signoff: eco
+	$(MAKE) --no-print-directory views; \
 	status=$$?; \
-	wait $$proof || { tail -n 5 build/logs/proof_synth.log; status=1; }; \
-	$(PYTHON_EXE) flow/metal_eco/base_layers.py $(ECO_BASE)/6_final.gds $(ECO_RESULTS)/6_final.gds \
-		--threads 4 > build/logs/base_layers.log 2>&1 & compare=$$!; \
-	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/marina_ddc.toml $(SIGNOFF_VARS) -D views=$(VIEWS_OUT) \
+	signoff run signoff/marina_ddc.toml -D results=$(SIGNED) -D views=$(VIEWS_OUT) \
 		--out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	SPARE_EDITS=$(ECO_EDITS) bash scripts/measure.sh $(SIGNED) $(SIGNOFF_OUT) & measure=$$!; \
+	bash scripts/measure.sh $(SIGNED) $(SIGNOFF_OUT) & measure=$$!; \
 	bash scripts/views_check.sh $(VIEWS_OUT) $(SIGNED) $(SIGNOFF_OUT) build/views/check || status=1; \
+	$(MAKE) --no-print-directory pins-check || status=1; \
 	wait $$measure || status=1; \
-	wait $$compare || status=1; \
-	grep -E '^(CHANGED|base_layers:)' build/logs/base_layers.log || status=1; \
 	exit $$status
 
 measure:
-	SPARE_EDITS=$(ECO_EDITS) bash scripts/measure.sh $(SIGNED) $(SIGNOFF_OUT)
+	bash scripts/measure.sh $(SIGNED) $(SIGNOFF_OUT)
 
 # The worst setup path of each clock between registers and at the ports, at
 # SS on signoff's parasitics, for the run record
@@ -221,7 +230,7 @@ measure:
 
 worst-paths:
 	for mode in func shift; do \
-		DATABASE=$(ECO_RESULTS)/6_final.odb CORNER=slow MODE=$$mode SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+		DATABASE=$(FINAL)/6_final.odb CORNER=slow MODE=$$mode SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 			$(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/worst_paths.tcl > build/worst_paths_$$mode.log 2>&1 \
 			|| { tail -n 5 build/worst_paths_$$mode.log; exit 1; }; \
 		grep '^WORST' build/worst_paths_$$mode.log; \

@@ -369,7 +369,8 @@ sqrt(1.5 x 29,560) = 210.6 um wide and 140.4 um high. Rounded to the site
 width (0.054 um) and the row height (0.27 um), the core is 210.546 x 140.4 um
 and starts at (1.62, 1.08). With those margins the die is 213.786 x 142.56 um,
 a ratio of 1.4996. The outline is fixed in ``flow/config.mk``, and the
-floorplan check holds the current netlist to 54% within 2 points.
+floorplan check holds the current netlist to at most 56%. Release 1.3 keeps
+the outline for its pins, with a smaller netlist (section Power).
 
 .. list-table:: Area of the current netlist, in LEF outlines
    :header-rows: 1
@@ -549,8 +550,9 @@ cells, 1.0% of the placed cells of release 1.0, with 137.6 um2 of cell area
 
 ``flow/spare_cells.tcl`` places the clusters before global placement, each on
 the free pair of rows nearest its grid point. The clusters keep out of the
-rows that are cut around the macros and out of a 16 um strip west of the
-upper coefficient bank, where the placer puts the clock root cluster. Every
+rows that are cut around the macros. Release 1.1 kept them out of a 16 um
+strip for the clock root cluster as well, which put one logic cell 15.12 um
+from the nearest centre, and release 1.3 drops that strip. Every
 spare cell is placed fixed and marked do-not-touch, and so are the tie nets,
 which keeps them out of repair, buffering and buffer removal in every later
 step. The scripts of the clock tree and the ECO repair pass over every
@@ -561,32 +563,93 @@ leaf buffer of every clock branch in ``views/marina_ddc_spare_clusters.csv``.
 Metal-only releases
 ~~~~~~~~~~~~~~~~~~~
 
-From release 1.2 on, the layout is release 1.1's base layers with a
-metal-only change on top, and the RTL describes the changed function. A change
-in ``rtl/`` must therefore never start a new synthesis of the base. ``make
-base-tree`` takes release 1.1's own tree, commit 673e247 with its flow,
-constraints and RTL, out of git into ``build/base_tree``, and every flow stage
-up to ``make eco`` runs there, writing to this tree's work area. A clean clone
-holds that commit, so no kept build area is needed, and a clone without it
-stops with an error. The base's stage stamps are those of release 1.1, and its
-ECO'd database must equal release 1.1's byte for byte (SHA-256 c4fbcb08 of
-``6_final.odb``, as runs 15 and 16 made it). The GDS carries a date in its
-header, so it is compared with release 1.1's by an XOR of every layer.
+Release 1.2 was release 1.1's base layers with a metal-only change on top
+(``doc/eco-1.2.rst``): ``make metal-eco`` applied its edit list to the base in
+a work area of its own, signoff's ``[frozen]`` base_layers held every cell
+and its place to the base, and a GDS XOR named the changed masks. Release
+1.3 takes new base layers, so the head builds and signs off its own layout
+again and the clip flag is ordinary logic. Release 1.2 stays buildable from
+its own commit (ffb6dc9), whose ``make signoff`` takes release 1.1's tree out
+of git and patches it. The metal-only stage remains for the next change on
+release 1.3's layers, with every spare free.
 
-``make metal-eco`` applies the release's edit list (``eco/release-1.2.edits``)
-to the base in a work area of its own, and its database is the one that is
-signed off. signoff's ``rtl`` check compares it with this tree's RTL, and
-``equiv`` with ``make proof-synth``, a synthesis of this tree's RTL by the same
-flow settings that is made for that proof alone. ``[frozen]`` base_layers holds
-every cell and its place to the base, and the GDS XOR of ``make signoff``
-checks every layer below M2 and names the routing and via layers that changed.
+Power
+-----
 
-Release 1.2 changes the function by the output clip flag (section Output) and
-the new ID. Each rail's clip is decided from the total register's bits 33 to
-44 and the rounding carry out of bits 17 to 32, which the saturation logic
-already forms, so the change takes 51 spare gates and one spare flop in 11
-clusters beside the total registers and the register file
-(``doc/eco-1.2.rst``).
+Run 18 (release 1.2) drew 17.79 mW in its standard cells at full load at TT,
+in signoff's full-load window with the workload test. Combinational logic
+took 9.31 mW, flops 5.78 mW, the clock network 2.19 mW, hold buffers 0.51 mW
+and leakage 0.055 mW of the total. The MAC columns alone took 6.95 mW and
+6,027 um2, 43% of the cell area (runs/19_power_area_breakdown.rst). Release
+1.3 aims at 16.0 mW, 13,470 um2 of cells and at most 1,290 hold buffers at
+the top, against 17.79 mW, 13,890.5 um2 and 2,579.
+
+Synthesis mapped every module for one clk_mod period with ABC's delay script,
+although the half-rate and quarter-rate datapath has two and four periods per
+stage. Booth-encoded multipliers and an area-oriented ABC script for those
+modules (``flow/synth.tcl``, ``SYNTH_AREA_MODULES`` in ``flow/config.mk``)
+shrank them in trial syntheses of single modules:
+
+.. list-table:: Trial syntheses of single modules, Liberty area at SS
+   :header-rows: 1
+
+   * - module
+     - delay script (um2)
+     - Booth and area script (um2)
+     - worst path, no wires (ps)
+     - period (ps)
+   * - mac_column
+     - 367.4
+     - 253.9
+     - 950
+     - 3,555.6
+   * - rotator with its sine table
+     - 1,148.4
+     - 757.2
+     - 932
+     - 1,777.8
+   * - fd_fir
+     - 1,904.0
+     - 1,194.9
+     - 872
+     - 1,777.8
+   * - halfband
+     - 434.9
+     - 380.7
+     - 756
+     - 1,777.8
+
+Over the 16 columns and the half-rate units this comes to about 2,500 um2 of
+cells. We expect the combinational power of those units (about 7.7 mW in run
+18) to fall with their area by a quarter, about 1.9 mW. The full-rate
+integrators, the mixer, the clock root, the register file, the ring node and
+the coefficient port keep the delay script.
+
+The hold buffers at the top serve scan links in 2,087 of 2,579 cases. About
+1,000 links carry a single buffer, and about 280 carry chains of three to ten
+(run 18). The measures are:
+
+- The chains are ordered branch by branch after the tree
+  (``flow/scan_reorder.tcl``), so a chain changes branch a few times instead
+  of wherever two leaves of different branches meet. A link between branches
+  parts at the root, and its hold need (30 to 100 ps at FF) came from the
+  branches' skew and the derate on their separate paths.
+- Hold repair may use the kit's delay cells HB1xp67 to HB4xp67. An HB4xp67
+  gives 42 ps at FF, a BUFx2 16 ps, for 1.4 times the area.
+- The flow repairs hold to 10 ps over sign-off instead of 15 ps. Sign-off
+  already holds 10 ps of hold uncertainty, and run 18 ended at +9.6 ps at
+  FF.
+
+We expect about half of the top's hold buffers to go, with 0.2 mW and 150
+um2. No constraint changes: uncertainty, derate, port budgets and exceptions
+stay as they are.
+
+Clock gating was weighed and not taken. The datapath registers load on every
+edge of their clock. The only groups with an enable are the partial-sum pair
+registers (344 flops, loaded one quarter-rate cycle in eight) and the control
+registers, and a gate on the pairs would save about 0.2 mW while adding a
+gated branch to balance. Leakage is 0.3% of the power at TT, so a change of
+threshold voltage gains nothing at full load.
 
 Constraints
 -----------

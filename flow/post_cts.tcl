@@ -256,6 +256,11 @@ source $::env(FUNC_SDC)
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
+# Hold repair may use the kit's delay cells, which the platform's *xp* pattern
+# bars. An HB4xp67 gives 42 ps at FF for 1.4 times a BUFx2's area and 16 ps,
+# and a link between branches needed five to ten BUFx2 in run 18.
+unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+
 repair_timing_helper
 
 detailed_placement

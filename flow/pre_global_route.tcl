@@ -7,3 +7,8 @@
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.25
+
+# DELAY CELLS
+
+# Hold repair after global routing may use the delay cells too (post_cts.tcl)
+unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]

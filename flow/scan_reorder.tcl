@@ -56,6 +56,19 @@ proc reorder_link_length {flops} {
     return [expr {$total / 1000.0}]
 }
 
+proc reorder_branch_changes {flops} {
+    set changes 0
+    set previous ""
+    foreach inst $flops {
+        set branch [branch_of [[$inst findITerm CLK] getNet]]
+        if {$previous ne "" && $branch ne $previous} {
+            incr changes
+        }
+        set previous $branch
+    }
+    return $changes
+}
+
 proc reorder_shared_leaves {flops} {
     set shared 0
     set previous ""
@@ -174,12 +187,34 @@ dict for {chain flops} $chains {
     set out_box [[lindex $scan_out_pins 0] getBBox]
     set westward [expr {[$out_box xMin] < [$in_box xMin]}]
 
+    # A link between branches parts at the root, and run 18 repaired such
+    # links with five to ten hold buffers each. The leaves of one branch are
+    # visited together, branches in order along the chain.
+    set groups [dict create]
+    foreach point $points {
+        dict lappend groups [branch_of [$block findNet [lindex $point 0]]] $point
+    }
+    set group_order {}
+    dict for {branch members} $groups {
+        set x 0
+        foreach point $members {
+            incr x [lindex $point 1]
+        }
+        lappend group_order [list $branch [expr {$x / [llength $members]}]]
+    }
+    set group_order [lsort -integer -index 1 $group_order]
+    if {$westward} {
+        set group_order [lreverse $group_order]
+    }
+
     set order {}
     set here [list [$in_box xMin] [$in_box yMin]]
-    foreach leaf [scan_serpentine_points $points $westward] {
-        set members [reorder_leaf [dict get $leaves $leaf] $here]
-        lappend order {*}$members
-        set here [reorder_centre [lindex $members end]]
+    foreach entry $group_order {
+        foreach leaf [scan_serpentine_points [dict get $groups [lindex $entry 0]] $westward] {
+            set members [reorder_leaf [dict get $leaves $leaf] $here]
+            lappend order {*}$members
+            set here [reorder_centre [lindex $members end]]
+        }
     }
     if {[llength $order] != [llength $flops]} {
         error "chain $chain lost flops in reordering"
@@ -200,9 +235,10 @@ dict for {chain flops} $chains {
     $gate setLocation {*}[[lindex $order end] getLocation]
     $gate setPlacementStatus PLACED
 
-    puts [format "Scan chain %d reordered: %d flops on %d leaves, links on one leaf %d -> %d, link length %.0f -> %.0f um" \
-        $chain [llength $order] [dict size $leaves] \
+    puts [format "Scan chain %d reordered: %d flops on %d leaves of %d branches, links on one leaf %d -> %d, between branches %d -> %d, link length %.0f -> %.0f um" \
+        $chain [llength $order] [dict size $leaves] [dict size $groups] \
         [reorder_shared_leaves $flops] [reorder_shared_leaves $order] \
+        [reorder_branch_changes $flops] [reorder_branch_changes $order] \
         [reorder_link_length $flops] [reorder_link_length $order]]
 
     puts $report [dict get $headers $chain]

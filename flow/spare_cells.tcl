@@ -42,29 +42,12 @@ foreach {name master_name row high} $spare_cells {
 }
 set cluster_width [tcl::mathfunc::max {*}$row_width]
 
-# KEEP-OUTS
-
-# The placer puts the clock root cluster (the four branch gates and the free
-# root registers) beside the upper coefficient bank's west edge. A spare
-# cluster stays out of the 16 um strip there, so that the root's cells and
-# wires are left as they are.
-set upper_bank ""
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
-    if {$upper_bank eq "" || [[$inst getBBox] yMin] > [[$upper_bank getBBox] yMin]} {
-        set upper_bank $inst
-    }
-}
-if {$upper_bank eq ""} {
-    error "no coefficient bank placed"
-}
-set bank_box [$upper_bank getBBox]
-set root_box [list [expr {[$bank_box xMin] - 16 * $dbu}] [$bank_box yMin] [$bank_box xMin] [$bank_box yMax]]
-
 # FREE ROW SPACE
 
-# Row segments at each height, less what is placed already (macros, taps)
-# and the root strip. Macro halos are already cut out of the rows.
+# Row segments at each height, less what is placed already (macros, taps).
+# Macro halos are already cut out of the rows. Release 1.1 also kept a 16 um
+# strip free for the clock root cluster, which pushed one cluster 7.4 um off
+# its grid point and one logic cell 15.12 um from the nearest centre.
 proc subtract_interval {intervals cut_low cut_high} {
     set result {}
     foreach interval $intervals {
@@ -123,7 +106,6 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     block_area [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
-block_area {*}$root_box
 
 # CLUSTER PLACES
 

@@ -102,8 +102,10 @@ def check_outline(synth_block, block):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = cell_area(synth_block) / core_area
     print(f"starting utilization {100 * utilization:.1f}% (synthesized cells and macros over the core)")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(f"starting utilization {100 * utilization:.1f}%, target {100 * UTILIZATION:.0f}%")
+    # The outline is fixed since release 1.0, so a smaller netlist only leaves
+    # more room
+    if utilization > UTILIZATION + UTILIZATION_TOLERANCE:
+        fail(f"starting utilization {100 * utilization:.1f}%, at most {100 * (UTILIZATION + UTILIZATION_TOLERANCE):.0f}%")
     return core
 
 

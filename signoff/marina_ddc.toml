@@ -2,23 +2,15 @@ include = "signoff/marina_ddc.limits.toml"
 design = "design.json"
 patience = 4
 
-# The metal-only ECO's results, the base layers it was made on, and the
-# synthesis of this RTL that equiv compares with; -D NAME=... names others
+# The flow's results folder; -D results=... judges another work area
 [vars]
-results = "build/metal_eco/results/asap7/marina_ddc/metal_eco"
-base = "build/flow/results/asap7/marina_ddc/eco"
-proof = "build/proof/results/asap7/marina_ddc/base"
+results = "build/flow/results/asap7/marina_ddc/eco"
 views = "build/views/out"
 
 [files]
-synth = "$proof/1_2_yosys.v"
+synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
-
-[frozen]
-start = "$base/6_final.odb"
-keep = ["base_layers"]
-reason = "release 1.2 rewires existing and spare cells of release 1.1 in metal, and adds, removes, moves or resizes none"
 
 # MODES
 
