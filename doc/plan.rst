@@ -452,12 +452,22 @@ placer aims at 60% density, and after placement the floorplan check allows at
 most 62% in the east region and 70% in the other two, counted over the area
 outside the macros and their keep-outs.
 
-The pins are placed by side and then by the placer within the side:
+The pins lie on these sides:
 
 * west: clk_mod, rst_mod_n, mod_data (M4)
 * east: bb_clk, bb_i, bb_q, bb_valid (M4)
 * north: clk_ring, rst_ring_n, ring_in_*, ring_out_* (M5)
 * south: scan_mode, scan_en, scan_in, scan_out (M5)
+
+Up to release 1.2 the IO placer chose each pin's place within its side after
+a first global placement, and the places moved from run to run. From release
+1.3 on, every pin keeps its place in release 1.2's abstract, so that a chip
+top keeps its routing. ``make pin-file`` writes ``flow/pins.tcl`` from that
+abstract (commit ffb6dc9), the floorplan places the pins from it as FIXED
+before any cell is placed, and the IO placer then finds none to move.
+``scripts/pins_compare.py`` compares the pins (name, direction, layer and
+rectangle) of the placed database in CI and of the new abstract in ``make
+signoff`` with release 1.2's, and fails on any difference.
 
 .. figure:: ../runs/marina_ddc_units.png
    :width: 100%
