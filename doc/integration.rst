@@ -449,19 +449,15 @@ inversion from scan_in to scan_out.
 
 Each chain ends on an AND gate with scan_mode and a buffer at its port, so
 every scan_out is 0 in functional mode. After the clock tree, each chain is
-ordered leaf by leaf (``flow/scan_reorder.tcl``), and ``scan_chains.txt``
-lists the order that the routed netlist has.
+ordered branch by branch and, within a branch, leaf by leaf
+(``flow/scan_reorder.tcl``), and ``scan_chains.txt`` lists the order that the
+routed netlist has.
 
-Release 1.2's flag register (``spare_4_4_flop``, STATUS bit 4) is a plain
-flop on no chain, so the chains and their lengths are release 1.1's. Scan can
-neither set nor read the flag. Faults in its set, clear and hold logic and in
-the clip logic of both rails (40 of the 51 new gates) reach no scan flop and
-are not covered by scan patterns. The flag is clocked during a scan test and
-takes whatever its logic sees, so software must reset the block, or clear
-the flag, after a test. The read path, the
-STATUS decode and the ID gates end at read_data registers, which are on the
-chains, so scan covers them. A functional test that clips,
-reads STATUS and clears it covers the rest.
+The clip flag (STATUS bit 4) is an ordinary scan flop on a chain from
+release 1.3 on, so scan covers its set, clear and hold logic and the clip
+logic of both rails like any other logic. In release 1.2 it was a spare flop
+on no chain, and that release's integration notes list what scan missed
+there.
 
 Timing models
 -------------
