@@ -20,6 +20,19 @@ alone (runs/marina_ddc_units.png shows them), 52 of which release 1.2 uses.
 
 ## Status
 
+**Head is not a release.** From commit 6a40bea on, the head builds a new
+base for release 1.3 (Booth multipliers and an area-oriented mapping script
+for the half- and quarter-rate datapath, release 1.2's pins placed and fixed
+from flow/pins.tcl, scan chains ordered branch by branch, the clip flag a
+scan flop on a chain, hold repair with the HB delay cells). That base has not
+been signed off: no sign-off run of it is recorded in runs/, and the views in
+views/ are still release 1.2's, so `make signoff` at the head fails the
+rebuilt check until the new base's views are committed. Release 1.3's power,
+hold-buffer and area targets, its power and area breakdown of run 18 and its
+release run are open. Release 1.2 below is the latest release; build it from
+its own commit (`git worktree add ../release-1.2 ffb6dc9`, then `make
+signoff` there).
+
 Release 1.2 is commit ffb6dc9, and it is **signed off**. It adds the output
 clip flag (STATUS bit 4) and reads ID as 0xDDC2, made in metal alone on
 release 1.1's base layers (doc/eco-1.2.rst). Run 18
