@@ -28,6 +28,7 @@ module decimator #(
 
     logic                   reset_stage;
     logic                   reset_n;
+    logic                   sequence_reset_n;
     logic [2:0]             frame_cycle;
     logic [4:0]             frame_number;
     logic [3:0]             profile_active;
@@ -51,11 +52,17 @@ module decimator #(
         reset_n     <= reset_stage;
     end
 
+    // The quarter-rate branch runs at the full clk_mod rate for the first
+    // edges of a reset, before reset_n arrives. The raw core reset stops the
+    // frame sequence and the output strobe there, so bb_valid cannot rise
+    // off the frame grid.
+    assign sequence_reset_n = reset_n && rst_n;
+
     // FRAME SEQUENCE
 
     frame_counter u_frame_counter (
         .clk            (clk_quarter),
-        .rst_n          (reset_n),
+        .rst_n          (sequence_reset_n),
         .resume         (resume),
         .profile        (profile),
         .frame_cycle    (frame_cycle),
@@ -148,7 +155,7 @@ module decimator #(
 
     output_stage u_output_stage (
         .clk      (clk_quarter),
-        .rst_n    (reset_n),
+        .rst_n    (sequence_reset_n),
         .strobe   (output_strobe),
         .total_i  (total_i),
         .total_q  (total_q),

@@ -83,6 +83,8 @@ module register_file (
     logic        rst_local_n;
     logic        running_q;
     phase_t      phase;
+    logic        decode;
+    logic        perform;
     logic        access_write;
     logic [6:0]  access_address;
     logic [15:0] access_data;
@@ -175,9 +177,12 @@ module register_file (
     // A request is served only on a rising request_sync: after reset and
     // after every acknowledge the request must first be seen low, so an
     // access cut by either reset is never performed twice.
-    // An access is performed on the third edge after the request is taken,
-    // so a request taken in the first edges of a reset, before the local
-    // reset arrives, is cut and never served.
+    // The control branch runs at the full clk_mod rate for the first edges of
+    // a reset, before the local reset arrives. The raw core reset holds the
+    // sequence there, so nothing is performed or acknowledged on those edges.
+    assign decode  = (phase == DECODE) && rst_n;
+    assign perform = (phase == PERFORM) && rst_n;
+
     always_ff @(posedge clk) begin
         if (!rst_local_n) begin
             phase          <= WAIT_LOW;
@@ -186,9 +191,8 @@ module register_file (
             access_write   <= 1'b0;
             access_address <= '0;
             access_data    <= '0;
-            read_data      <= '0;
             bank_free      <= 1'b0;
-        end else begin
+        end else if (rst_n) begin
             case (phase)
                 WAIT_LOW: begin
                     if (!request_sync) begin
@@ -206,7 +210,6 @@ module register_file (
                     end
                 end
                 DECODE: begin
-                    read_data <= register_value;
                     // The gates open during a reset, so the banks are judged
                     // free one edge before the access.
                     bank_free <= !run && !running_q;
@@ -233,6 +236,14 @@ module register_file (
         end
     end
 
+    // Read data has no reset, so it holds across a reset until the node has
+    // taken it for an access acknowledged before the reset
+    always_ff @(posedge clk) begin
+        if (decode) begin
+            read_data <= register_value;
+        end
+    end
+
     // Busy keeps the control gate open until an access has run its course,
     // even when the ring reset drops the request half way.
     assign busy = (phase == DECODE) || (phase == PERFORM) || (phase == COEFFICIENT);
@@ -246,7 +257,7 @@ module register_file (
             profile      <= '0;
             coef_refused <= 1'b0;
             est_refused  <= 1'b0;
-        end else if (phase == PERFORM) begin
+        end else if (perform) begin
             if (write_control) begin
                 run        <= access_data[0];
                 est_enable <= access_data[1];
@@ -275,7 +286,7 @@ module register_file (
             clipped <= 1'b0;
         end else if (output_clipped) begin
             clipped <= 1'b1;
-        end else if ((phase == PERFORM) && write_status && access_data[4]) begin
+        end else if (perform && write_status && access_data[4]) begin
             clipped <= 1'b0;
         end
     end
@@ -292,7 +303,7 @@ module register_file (
             coef_data[2] <= '0;
             coef_data[3] <= '0;
         end else begin
-            if (phase == PERFORM) begin
+            if (perform) begin
                 if (access_write && (access_address == ADDRESS_COEF_ADDRESS)) begin
                     coef_pointer <= access_data[7:0];
                 end
@@ -351,7 +362,17 @@ module register_file (
             est_trigger <= 1'b0;
             state_write <= 1'b0;
 
-            if (phase == PERFORM) begin
+            // The high byte is copied on the edge that loads the low half
+            // into read_data, so an update cannot fall between the two
+            if (decode && !access_write) begin
+                case (access_address)
+                    ADDRESS_OFFSET_LOW:    offset_high    <= state_offset[23:16];
+                    ADDRESS_INCREMENT_LOW: increment_high <= state_increment[23:16];
+                    default:               ;
+                endcase
+            end
+
+            if (perform) begin
                 est_trigger <= trigger && run;
                 state_write <= state_commit && run;
 
@@ -364,12 +385,6 @@ module register_file (
                         ADDRESS_OFFSET_HIGH:    offset_high    <= access_data[7:0];
                         ADDRESS_INCREMENT_HIGH: increment_high <= access_data[7:0];
                         default:                ;
-                    endcase
-                end else begin
-                    case (access_address)
-                        ADDRESS_OFFSET_LOW:    offset_high    <= state_offset[23:16];
-                        ADDRESS_INCREMENT_LOW: increment_high <= state_increment[23:16];
-                        default:               ;
                     endcase
                 end
 

@@ -37,7 +37,9 @@ module ring_node (
     logic        target;
     logic [2:0]  status;
     logic [15:0] read_hold;
-    logic        status_done;             // DONE went out in this frame's status byte
+    logic        fields_missed;           // a byte 1 to 3 met an open transfer
+    logic        slot_high;               // next byte carries read data [15:8]
+    logic        slot_low;                // next byte carries read data [7:0]
     logic        target_byte;
     logic        at_command;
     logic        at_data_high;
@@ -95,8 +97,8 @@ module ring_node (
     assign at_data_low  = target_byte && (position == BYTE_DATA_LOW);
     assign at_request   = target_byte && (position == BYTE_REQUEST);
     assign at_status    = target_byte && (position == BYTE_STATUS);
-    assign at_read_high = target_byte && (position == BYTE_READ_HIGH) && status_done;
-    assign at_read_low  = target_byte && (position == BYTE_READ_LOW) && status_done;
+    assign at_read_high = slot_high && !ring_in_strobe;
+    assign at_read_low  = slot_low && !ring_in_strobe;
 
     // REQUEST FIELDS
 
@@ -121,19 +123,27 @@ module ring_node (
         end
     end
 
+    // A frame whose command or data bytes arrive while an earlier transfer is
+    // open has lost them, so it is refused at byte 4.
+    always_ff @(posedge clk) begin
+        if (!rst_local_n || ring_in_strobe) begin
+            fields_missed <= 1'b0;
+        end else if ((at_command || at_data_high || at_data_low) && (request || acknowledge_sync)) begin
+            fields_missed <= 1'b1;
+        end
+    end
+
     // TRANSFER
 
     // A frame's own verdict at byte 4 is assigned last, so it wins over the
     // completion of an earlier transfer on the same edge.
     always_ff @(posedge clk) begin
         if (!rst_local_n) begin
-            request   <= 1'b0;
-            status    <= '0;
-            read_hold <= '0;
+            request <= 1'b0;
+            status  <= '0;
         end else begin
             if (request && acknowledge_sync) begin
-                request   <= 1'b0;
-                read_hold <= read_data;
+                request <= 1'b0;
                 if (status == STATUS_LATE) begin
                     status <= STATUS_DONE;
                 end
@@ -147,7 +157,7 @@ module ring_node (
             if (at_request) begin
                 if (!ready_sync) begin
                     status <= STATUS_NOT_READY;
-                end else if (request || acknowledge_sync) begin
+                end else if (request || acknowledge_sync || fields_missed) begin
                     status <= STATUS_BUSY;
                 end else begin
                     request <= 1'b1;
@@ -157,14 +167,21 @@ module ring_node (
         end
     end
 
+    // Read data is qualified by the acknowledge, so it needs no reset
+    always_ff @(posedge clk) begin
+        if (request && acknowledge_sync) begin
+            read_hold <= read_data;
+        end
+    end
+
     // FORWARDING
 
+    // The read slot follows a DONE status byte even when the ring reset comes
+    // in between, so these flags and read_hold have no reset. A frame that
+    // has returned DONE then always carries its read data.
     always_ff @(posedge clk) begin
-        if (!rst_local_n) begin
-            status_done <= 1'b0;
-        end else if (at_status) begin
-            status_done <= (status == STATUS_DONE);
-        end
+        slot_high <= at_status && (status == STATUS_DONE);
+        slot_low  <= at_read_high;
     end
 
     always_comb begin
