@@ -38,8 +38,9 @@ scan_out          south  out        4      clk_mod, clk_ring     one bit per cha
 
 mod_data carries channel A's even and odd sample in bits [3:0] and [7:4] and
 channel B's in bits [11:8] and [15:12]. bb_i and bb_q change only at the
-bb_clk edge that raises bb_valid, and bb_valid is high for exactly one bb_clk
-cycle in every frame of 32 clk_mod cycles. There is no back-pressure.
+bb_clk edge that raises bb_valid, except that they are free while a reset
+holds bb_valid low. bb_valid is high for exactly one bb_clk cycle in every
+frame of 32 clk_mod cycles. There is no back-pressure.
 
 A frame is eight quarter-rate cycles, t = 0 to 7. bb_valid is high in cycle
 t = 6. When the path parks, the last quarter-rate edge that passes is the one
@@ -82,7 +83,11 @@ The node takes the command and write data into its request registers at bytes
 1 to 3 and raises ``request`` at byte 4, one ring cycle after the data, so the
 held request fields are stable well before the request reaches the register
 file. A read and a write take the same frame. For both, the read-data slot
-carries the addressed register's value as it was before the access.
+carries the addressed register's value as it was before the access. A frame
+whose bytes 1 to 3 arrive while an earlier transfer of this node is open (its
+request still up, or its acknowledge not yet seen low) has lost its command
+and returns BUSY, also where that transfer closes before the frame's byte 4.
+The interface sets no time after a cut frame before the node serves again.
 
 Status codes
 ~~~~~~~~~~~~
@@ -122,12 +127,12 @@ control gate, which opens only on a quarter-rate phase    5 x 0.889 ns
 register file takes the request, reads the register on    2 x 3.556 ns
 the next clk_div4 edge, performs and acknowledges on the
 edge after
-wire delay of the request and the acknowledge crossings   2 x 2.0 ns
+wire delay of the request and the acknowledge crossings   2 x 0.889 ns
 (set_max_delay bound)
-total, acknowledge at the node's first synchroniser flop  18.2 ns
+total, acknowledge at the node's first synchroniser flop  16.0 ns
 ========================================================  =================
 
-18.2 ns is less than two ring cycles, so the first flop catches the acknowledge
+16.0 ns is less than two ring cycles, so the first flop catches the acknowledge
 at the edge of byte 6, or of byte 7 if it goes metastable. The second flop
 follows at byte 8, and at byte 9 the node takes the read data and marks the
 transfer DONE. The earliest usable status byte would be byte 10, which is six
@@ -208,8 +213,13 @@ address  name             access  reset   fields
 =======  ===============  ======  ======  =============================================
 
 The reset values of GAIN to TAP3 and ITERATIONS are those of the estimator,
-which the register file reads back live. Writing 1 to a STATUS refused bit
-clears it, and writing 0 leaves it.
+which the register file reads back live. TAP0 to TAP3 read the taps that the
+estimator has staged for the next frame boundary. TAP0 and TAP1 change at the
+start of cycle 5 and TAP2 and TAP3 at the start of cycle 6 of the frame before
+that boundary, and the datapath takes them on the half-rate edge in the middle
+of cycle 0 after it, so they can lead the datapath's taps by up to three and a
+half quarter-rate cycles. Writing 1 to a STATUS refused bit clears it, and
+writing 0 leaves it.
 
 STATUS bit 4 is set by every output sample that was clipped in I or Q, that
 is whose rounded value lay outside -32768..32767 and was saturated to 0x8000
@@ -276,22 +286,26 @@ INCREMENT_LOW).
   written first. INCREMENT is written the same way.
 * A read of OFFSET_LOW returns offset [15:0] and copies offset [23:16] into
   OFFSET_HIGH, so the low half is read first and the pair is consistent.
-  INCREMENT works the same way. A read of OFFSET_HIGH returns the holding
-  register.
+  INCREMENT works the same way. A write of OFFSET_LOW or INCREMENT_LOW
+  returns read data too but copies nothing. A read of OFFSET_HIGH returns the
+  holding register.
 * The state word changes on the quarter-rate edge after the write, and GAIN,
   DELAY, OFFSET_LOW and INCREMENT_LOW read the new value at once. The FIR taps
   and NCO words that follow from it reach the datapath together at a frame
-  boundary, the next one if the write lands in the first quarter-rate cycle of
-  a frame and otherwise the one after.
+  boundary. This is the boundary that ends the frame if the state word changes
+  on the frame's first or second quarter-rate edge (the edge that starts the
+  frame or the one after), and otherwise the boundary after it.
 * If the estimator updates the same word on the same edge, the register write
   wins and the estimator's update of that word is discarded. The other words
   take the update. A write on an earlier edge is the value that the update
   starts from, and a write on a later edge replaces the updated value.
 * COMMAND bit 0 starts one estimator iteration at the next frame boundary
   after the running one, if any, has ended. A second trigger during an
-  iteration is kept and starts one more. An iteration lasts 293 frames, and
-  ITERATIONS counts the finished ones. Estimator enable in CONTROL runs the
-  iterations back to back.
+  iteration is kept and starts one more, and further triggers during the same
+  iteration add nothing. An iteration lasts 293 frames. At the frame boundary
+  that begins its frame 290, where its taps are applied, ITERATIONS counts it
+  and STATUS bit 1 falls. The next iteration can start three frames later.
+  Estimator enable in CONTROL runs the iterations back to back.
 
 The estimator is clocked only while the path runs, so a state write or a
 trigger while run is 0 is refused: nothing is committed and STATUS bit 3 is set.
@@ -310,7 +324,12 @@ event                       seen at the ports and registers
 rst_mod_n alone             Every register takes its reset value and bb_valid
                             is low. With run = 0 the path parks after the
                             reset. The node keeps forwarding, refuses frames
-                            with NOT_READY and drops an open request.
+                            with NOT_READY and drops an open request. It sees
+                            ``ready`` low through its own synchroniser about
+                            13 to 24 ns after rst_mod_n falls (34 ns if the
+                            first flop goes metastable), so a frame whose
+                            byte 4 comes within that time of the fall can
+                            return DROPPED instead of NOT_READY.
 rst_ring_n alone            The node keeps forwarding with the hop decrement,
                             and a frame addressed to it returns status 0x00.
                             The register file keeps its configuration and the
@@ -327,10 +346,16 @@ rst_ring_n alone            The node keeps forwarding with the hop decrement,
   the banks are not reset, so a coefficient write whose frame did not return
   DONE is repeated. A coefficient access returns DONE only if the bank was
   accessed. The frame returns DONE if the access ended before the reset, NOT_READY if the reset came before byte 4, and otherwise DROPPED, or
-  LATE if its slot passed before the node saw ``ready`` low.
+  LATE if its slot passed before the node saw ``ready`` low. The register
+  file holds ``read_data`` across the reset, so a frame whose access was
+  acknowledged before the reset returns DONE with the register's value from
+  before the access.
 * A transfer cut by rst_ring_n is either completed or discarded, never
   performed twice, because the register file acts only on a rising request
-  after it has seen the request low. Its frame returns 0x00 or is cut. After
+  after it has seen the request low. Its frame returns 0x00, or is cut, or
+  returns DONE where its status byte went out before the node took the reset.
+  A frame that returns DONE carries its read data in bytes 14 and 15 even when
+  rst_ring_n falls in its read slot. After
   the ring reset a new request is raised at byte 4 of a frame that starts after
   the reset, at least 60 ns after the old request fell. The register file has
   then dropped any acknowledge of the old transfer and the node's synchroniser
@@ -341,10 +366,13 @@ rst_ring_n alone            The node keeps forwarding with the hop decrement,
   (the flush count). The first valid sample after that is bit exact.
 * While the rst_mod_n synchroniser holds reset, every clock gate passes every
   clk_mod edge, so the register file takes its reset within four clk_mod
-  cycles and ``ready`` falls at once. It performs an access only on the third
-  control edge after it takes a request, so a request taken in the first edges
-  of a reset is cut by that reset and not performed. A frame sent while
+  cycles and ``ready`` falls at once. On those full-rate edges it performs and
+  acknowledges nothing, so an access whose request was taken before the reset
+  and not yet acknowledged is cut and not performed. A frame sent while
   rst_mod_n is low returns NOT_READY, LATE or DROPPED and is not performed.
+  The decimator's frame sequence and output strobe stop on the first of those
+  edges too, so bb_valid does not rise in the reset and is low from the
+  second clk_mod edge after rst_mod_n falls.
 * The control gate stays open while the register file is busy with an access,
   as well as while the request or the acknowledge is high. An access whose
   request is dropped half way by rst_ring_n therefore runs to its end, and the

@@ -97,21 +97,26 @@ asynchronous reset, because no ASAP7 scan flop has one.
 
 While the rst_mod_n synchroniser holds reset, ``root_count`` stays at 0 and
 every gate passes every clk_mod edge, so each branch takes the reset within
-four clk_mod cycles and bb_valid falls at once. The raw core reset also
-blocks the coefficient banks' port, because the control branch runs at the
-full rate for those first edges. After the synchroniser releases,
+four clk_mod cycles. Each unit registers ``rst_core_n`` twice on its own
+clock, so a branch runs at the full rate for two edges before its local reset
+arrives. The raw core reset therefore also holds what would be seen at a port
+on those edges: the coefficient banks' port, the register file's access
+sequence (nothing is performed or acknowledged) and the decimator's frame
+sequence and output strobe, so bb_valid does not rise in the reset and is low
+from the second clk_mod edge after rst_mod_n falls. After the synchroniser releases,
 ``root_count`` starts from 0 and the core reset ``rst_core_n`` stays low for
 32 more clk_mod cycles, so every divided branch sees at least eight of its own
-edges in reset at its own rate. Each unit
-registers ``rst_core_n`` twice on its own clock and uses the result as a
-synchronous reset. A reset pulse of any width that reaches the synchroniser
+edges in reset at its own rate. Each unit uses its registered copy of
+``rst_core_n`` as a synchronous reset. A reset pulse of any width that reaches the synchroniser
 gives the full internal reset sequence.
 
 The datapath registers have no reset where the valid pipeline already
-qualifies their data. This holds for the integrators and combs as well: with
-wrap-around arithmetic the fifth difference of the combs removes any start
-state of the integrators. The NCO, the correction registers, the estimator
-state, the frame counter, every valid and control register are reset.
+qualifies their data on the way to bb_i and bb_q. This holds for the
+integrators and combs as well: with wrap-around arithmetic the fifth
+difference of the combs removes any start state of the integrators. The
+estimator's snapshot is not qualified this way (section Estimator). The NCO,
+the correction registers, the estimator state, the frame counter, every valid
+and control register are reset.
 
 Datapath
 --------
@@ -254,7 +259,8 @@ Output
 ``bb_i = sat16(round_18(y_I))`` and ``bb_q`` alike. bb_valid is high for
 exactly one clk_div4 cycle in every frame and never in the frame's last
 quarter-rate cycle, and bb_i and bb_q change only at the edge that raises
-bb_valid and hold until the next one. There is no back-pressure.
+bb_valid and hold until the next one, except that they are free while a reset
+holds bb_valid low. There is no back-pressure.
 
 bb_clk is a 50% duty copy of the quarter-rate clock made by a register on the
 full-rate branch near the east edge. It rises three clk_mod periods after the
@@ -286,7 +292,11 @@ reset 0), phase offset (24-bit, reset 0) and frequency increment ``inc``
   half-rate samples of A after the delay match and of B after the rotator,
   the samples that meet at the merge. Each word holds two complex samples,
   ``{Q1, I1, Q0, I0}`` with 16 bits each and the earlier sample in the low
-  half, so both banks fill in 256 quarter-rate cycles.
+  half, so both banks fill in 256 quarter-rate cycles. The flush count does
+  not hold off the capture. The path runs a frame or two after a reset before
+  it parks, so an iteration that starts within the first 16 frames that the
+  path runs after a reset measures samples that still depend on the state
+  before the reset, and its update is free.
 * Measure. It reads both banks back and accumulates, over the 512 samples
   n = 0..511,
 
@@ -587,12 +597,7 @@ Power
 -----
 
 Run 18 (release 1.2) drew 17.79 mW in its standard cells at full load at TT,
-in signoff's full-load window with the workload test. Combinational logic
-took 9.31 mW, flops 5.78 mW, the clock network 2.19 mW, hold buffers 0.51 mW
-and leakage 0.055 mW of the total. The MAC columns alone took 6.95 mW and
-6,027 um2, 43% of the cell area (runs/19_power_area_breakdown.rst). Release
-1.3 aims at 16.0 mW, 13,470 um2 of cells and at most 1,290 hold buffers at
-the top, against 17.79 mW, 13,890.5 um2 and 2,579.
+in signoff's full-load window with the workload test.
 
 Synthesis mapped every module for one clk_mod period with ABC's delay script,
 although the half-rate and quarter-rate datapath has two and four periods per
@@ -630,36 +635,31 @@ shrank them in trial syntheses of single modules:
      - 1,777.8
 
 Over the 16 columns and the half-rate units this comes to about 2,500 um2 of
-cells. We expect the combinational power of those units (about 7.7 mW in run
-18) to fall with their area by a quarter, about 1.9 mW. The full-rate
-integrators, the mixer, the clock root, the register file, the ring node and
-the coefficient port keep the delay script.
+cells. We expect the combinational power of those units to fall roughly with
+their area. The full-rate integrators, the mixer, the clock root, the register
+file, the ring node and the coefficient port keep the delay script.
 
-The hold buffers at the top serve scan links in 2,087 of 2,579 cases. About
-1,000 links carry a single buffer, and about 280 carry chains of three to ten
-(run 18). The measures are:
+Run 16 placed 2,579 hold buffers at the top (188.0 um2). The measures against
+them are:
 
 - The chains are ordered branch by branch after the tree
   (``flow/scan_reorder.tcl``), so a chain changes branch a few times instead
   of wherever two leaves of different branches meet. A link between branches
-  parts at the root, and its hold need (30 to 100 ps at FF) came from the
-  branches' skew and the derate on their separate paths.
+  parts at the root, and its hold need comes from the branches' skew and the
+  derate on their separate paths.
 - Hold repair may use the kit's delay cells HB1xp67 to HB4xp67. An HB4xp67
   gives 42 ps at FF, a BUFx2 16 ps, for 1.4 times the area.
 - The flow repairs hold to 10 ps over sign-off instead of 15 ps. Sign-off
   already holds 10 ps of hold uncertainty, and run 18 ended at +9.6 ps at
   FF.
 
-We expect about half of the top's hold buffers to go, with 0.2 mW and 150
-um2. No constraint changes: uncertainty, derate, port budgets and exceptions
-stay as they are.
+No constraint changes: uncertainty, derate, port budgets and exceptions stay
+as they are.
 
 Clock gating was weighed and not taken. The datapath registers load on every
 edge of their clock. The only groups with an enable are the partial-sum pair
 registers (344 flops, loaded one quarter-rate cycle in eight) and the control
-registers, and a gate on the pairs would save about 0.2 mW while adding a
-gated branch to balance. Leakage is 0.3% of the power at TT, so a change of
-threshold voltage gains nothing at full load.
+registers, and a gate on the pairs would add a gated branch to balance.
 
 Constraints
 -----------
@@ -794,9 +794,6 @@ The exceptions are the same in both modes, except where noted:
   the request synchroniser on clk_mod in func, clk_mod in shift) has two-flop
   synchronisers and held data. Both directions carry a set_max_delay with
   -ignore_clock_latency of one clk_mod period (888.9 ps) and no hold check.
-* In func, the path from the forwarded clock register to the bb_clk port is
-  false, because that port carries the clock that the east outputs are timed
-  against.
 
 No multicycle path is set.
 
