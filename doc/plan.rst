@@ -379,8 +379,11 @@ sqrt(1.5 x 29,560) = 210.6 um wide and 140.4 um high. Rounded to the site
 width (0.054 um) and the row height (0.27 um), the core is 210.546 x 140.4 um
 and starts at (1.62, 1.08). With those margins the die is 213.786 x 142.56 um,
 a ratio of 1.4996. The outline is fixed in ``flow/config.mk``, and the
-floorplan check holds the current netlist to at most 56%. Release 1.3 keeps
-the outline for its pins, with a smaller netlist (section Power).
+floorplan check holds the starting utilization to 54% within 2 points. Release
+1.3 keeps the outline for release 1.2's pins, which the chip top holds, with a
+smaller netlist (section Power), so it starts at 44.1% and misses that target.
+The miss is listed in signoff/pending, and the check prints it as failed and
+listed.
 
 .. list-table:: Area of the current netlist, in LEF outlines
    :header-rows: 1

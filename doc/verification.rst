@@ -766,8 +766,9 @@ Each check was seen to fail on the bad input in the table.
        ``FAIL spare cells: 2 problems`` (the other one is the distance
        below)
    * - clock skew and insertion delay
-     - 80 ps within each branch, over clk_mod in functional mode and over
-       the clk_mod family in shift mode, and at crossing flops; 350 ps on
+     - 80 ps within each branch, over clk_mod and over clk_div4 (quarter-rate
+       and control branches) in functional mode and over the clk_mod family
+       in shift mode, and at crossing flops; 350 ps on
        clk_mod and 420 ps divided, at SS and FF
      - ``scripts/clock_skew.sh 6_final.odb SPEF``
      - the trial database with the leaf buffer of delay bank 0's read clock
@@ -777,7 +778,9 @@ Each check was seen to fail on the bad input in the table.
        ``FAIL clock skew at the fast corner: 3 misses against 80.0 ps of
        skew and 350.0 and 420.0 ps of insertion delay``; on run 10 107.7 ps
        over clk_mod and 119.2 ps over the family at SS, and ``FAIL clock
-       skew at the slow corner: 3 misses``
+       skew at the slow corner: 3 misses``; with the limit set to 25 ps on
+       the new base's clock-tree database, the clk_div4 domain (31.9 ps at
+       SS, 25.6 ps at FF) adds one miss at each corner
    * - scan shift
      - every bit of every chain comes out as shifted in
      - ``python3 scripts/scan_shift_sim.py --netlist 6_final.v --chains

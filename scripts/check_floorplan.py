@@ -18,6 +18,13 @@ MINIMUM_HALO_Y = 1.0
 MAXIMUM_FANOUT = 32
 SUPPLIES = ("VDD", "VSS")
 
+# Keys of this check's rows in signoff/pending, one for each kind of failure
+KEYS = (
+    "die_aspect", "start_utilization", "routing_layer", "macro_halo", "pin_layer", "supply_layer",
+    "pin_side", "macro_placement", "macro_orientation", "macro_facing", "macro_overlap", "keep_out",
+    "region_density", "supply_connection", "scan_chain", "scan_coverage", "scan_enable",
+)
+
 # Chains 0 to 2 hold the clk_mod family and chain 3 the ring node
 CHAIN_CLOCKS = {0: "clk_mod", 1: "clk_mod", 2: "clk_mod", 3: "clk_ring"}
 SCAN_FLOP = re.compile(r"^SDFH")
@@ -40,9 +47,10 @@ SIDES = [
 failures = []
 
 
-def fail(message):
-    failures.append(message)
-    print(f"FAIL {message}")
+# A failure without a key (the pending list itself) can never be listed
+def fail(key, message):
+    failures.append((key, message))
+    print(f"FAIL {key}: {message}" if key else f"FAIL {message}")
 
 
 def read_settings(path):
@@ -97,26 +105,28 @@ def check_outline(synth_block, block):
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, aspect {aspect:.3f}")
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
-        fail(f"die aspect {aspect:.3f}, target {ASPECT}")
+        fail("die_aspect", f"die aspect {aspect:.3f}, target {ASPECT}")
 
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = cell_area(synth_block) / core_area
     print(f"starting utilization {100 * utilization:.1f}% (synthesized cells and macros over the core)")
-    # The outline is fixed since release 1.0, so a smaller netlist only leaves
-    # more room
-    if utilization > UTILIZATION + UTILIZATION_TOLERANCE:
-        fail(f"starting utilization {100 * utilization:.1f}%, at most {100 * (UTILIZATION + UTILIZATION_TOLERANCE):.0f}%")
+    # A start below 54% misses the target as much as one above it. The outline
+    # is held for the chip top's pins, so a smaller netlist fails here and its
+    # miss is listed in signoff/pending.
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        fail("start_utilization", f"starting utilization {100 * utilization:.1f}%, "
+             f"target {100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points")
     return core
 
 
 def check_settings(settings):
     top = settings.get("MAX_ROUTING_LAYER")
     if top != TOP_LAYER:
-        fail(f"MAX_ROUTING_LAYER is {top}, must be {TOP_LAYER}")
+        fail("routing_layer", f"MAX_ROUTING_LAYER is {top}, must be {TOP_LAYER}")
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", 0))
     if halo_x < MINIMUM_HALO_X or halo_y < MINIMUM_HALO_Y:
-        fail(f"macro halo {halo_x} x {halo_y} um is below {MINIMUM_HALO_X} x {MINIMUM_HALO_Y}")
+        fail("macro_halo", f"macro halo {halo_x} x {halo_y} um is below {MINIMUM_HALO_X} x {MINIMUM_HALO_Y}")
     return halo_x, halo_y
 
 
@@ -128,13 +138,13 @@ def check_layers(db, block):
             for shape in pin.getBoxes():
                 layer = shape.getTechLayer()
                 if layer.getRoutingLevel() > top_level:
-                    fail(f"pin {bterm.getName()} on {layer.getName()}")
+                    fail("pin_layer", f"pin {bterm.getName()} on {layer.getName()}")
     for net in block.getNets():
         for swire in net.getSWires():
             for shape in swire.getWires():
                 layer = shape.getTechLayer()
                 if layer is not None and layer.getRoutingLevel() > top_level:
-                    fail(f"supply {net.getName()} has a shape on {layer.getName()}")
+                    fail("supply_layer", f"supply {net.getName()} has a shape on {layer.getName()}")
                     break
 
 
@@ -147,17 +157,17 @@ def check_pins(block):
         name = bterm.getName()
         side = next((side for side, pattern in SIDES if pattern.match(name)), None)
         if side is None:
-            fail(f"port {name} belongs to no side")
+            fail("pin_side", f"port {name} belongs to no side")
             continue
         pins = bterm.getBPins()
         if not pins:
-            fail(f"port {name} is not placed")
+            fail("pin_side", f"port {name} is not placed")
             continue
         index, edge = edges[side]
         for pin in pins:
             shape = box(block, pin.getBBox())
             if abs(shape[index] - edge) > 0.001:
-                fail(f"port {name} is not on the {side} edge")
+                fail("pin_side", f"port {name} is not on the {side} edge")
 
 
 def connected_centre(block, inst):
@@ -189,30 +199,30 @@ def check_macros(block, core, halo_x, halo_y, legalized):
         orientation = inst.getOrient()
         shape = box(block, inst.getBBox())
         if not inst.isPlaced():
-            fail(f"macro {name} is not placed")
+            fail("macro_placement", f"macro {name} is not placed")
             continue
         if orientation not in LEGAL_ORIENTATIONS:
-            fail(f"macro {name} is in {orientation}")
+            fail("macro_orientation", f"macro {name} is in {orientation}")
             continue
         if shape[0] < core[0] - 0.001 or shape[1] < core[1] - 0.001 or \
                 shape[2] > core[2] + 0.001 or shape[3] > core[3] + 0.001:
-            fail(f"macro {name} leaves the core")
+            fail("macro_placement", f"macro {name} leaves the core")
         centre = connected_centre(block, inst)
         facing = "west" if orientation in WEST_FACING else "east"
         middle = (shape[0] + shape[2]) / 2
         logic = "none" if centre is None else f"{centre:.1f}"
         print(f"macro {name} at x {shape[0]:.1f} in {orientation}, pins face {facing}, logic at x {logic}")
         if centre is None:
-            fail(f"macro {name} has no connected logic")
+            fail("macro_facing", f"macro {name} has no connected logic")
         elif (facing == "west") != (centre < middle):
-            fail(f"macro {name} faces {facing} but its logic lies to the other side")
+            fail("macro_facing", f"macro {name} faces {facing} but its logic lies to the other side")
         keep_outs.append((name, (shape[0] - halo_x, shape[1] - halo_y, shape[2] + halo_x, shape[3] + halo_y)))
 
     for index, (name, area) in enumerate(keep_outs):
         for other, other_area in keep_outs[index + 1:]:
             if overlap(box(block, block.findInst(name).getBBox()),
                        box(block, block.findInst(other).getBBox())) > 0:
-                fail(f"macros {name} and {other} overlap")
+                fail("macro_overlap", f"macros {name} and {other} overlap")
 
     # Rows are cut around each keep-out, so no cell can be legalized into one.
     # Before legalization the cells themselves are judged by nothing else.
@@ -220,7 +230,7 @@ def check_macros(block, core, halo_x, halo_y, legalized):
         shape = box(block, row.getBBox())
         for name, area in keep_outs:
             if overlap(shape, area) > 1e-6:
-                fail(f"row {row.getName()} enters the keep-out of {name}")
+                fail("keep_out", f"row {row.getName()} enters the keep-out of {name}")
                 break
     if not legalized:
         return keep_outs
@@ -230,7 +240,7 @@ def check_macros(block, core, halo_x, halo_y, legalized):
         shape = box(block, inst.getBBox())
         for name, area in keep_outs:
             if overlap(shape, area) > 0:
-                fail(f"cell {inst.getName()} lies in the keep-out of {name}")
+                fail("keep_out", f"cell {inst.getName()} lies in the keep-out of {name}")
                 break
     return keep_outs
 
@@ -251,7 +261,7 @@ def report_density(block, core, keep_outs):
         print(f"region {region:6s} {area[0]:7.1f} to {area[2]:7.1f} um: "
               f"{used:8.0f} of {free:8.0f} um2 free, density {100 * density:.1f}%")
         if density > limit:
-            fail(f"{region} region density {100 * density:.1f}% above {100 * limit:.0f}%")
+            fail("region_density", f"{region} region density {100 * density:.1f}% above {100 * limit:.0f}%")
 
 
 def check_supplies(design):
@@ -260,7 +270,7 @@ def check_supplies(design):
     for net in SUPPLIES:
         result = design.evalTclString(f"check_power_grid -floorplanning -net {net}")
         if result.strip() != "1":
-            fail(f"supply {net} is not connected in one piece ({result.strip()})")
+            fail("supply_connection", f"supply {net} is not connected in one piece ({result.strip()})")
         else:
             print(f"supply {net} connected")
 
@@ -333,7 +343,7 @@ def check_chains(block):
         scan_in = block.findBTerm(f"scan_in[{chain}]")
         scan_out = block.findBTerm(f"scan_out[{chain}]")
         if scan_in is None or scan_out is None or scan_in.getNet() is None or scan_out.getNet() is None:
-            fail(f"chain {chain} has no connected scan_in or scan_out port")
+            fail("scan_chain", f"chain {chain} has no connected scan_in or scan_out port")
             continue
         net = scan_in.getNet()
         length = 0
@@ -343,11 +353,11 @@ def check_chains(block):
             if not following:
                 break
             if len(following) > 1:
-                fail(f"chain {chain} forks after {length} flops")
+                fail("scan_chain", f"chain {chain} forks after {length} flops")
                 break
             inst = following[0]
             if inst.getId() in chained:
-                fail(f"chain {chain} reaches {inst.getName()} a second time")
+                fail("scan_chain", f"chain {chain} reaches {inst.getName()} a second time")
                 break
             chained.add(inst.getId())
             length += 1
@@ -355,24 +365,76 @@ def check_chains(block):
                 wrong_clock += 1
             net = inst.findITerm("QN").getNet()
             if net is None:
-                fail(f"chain {chain} ends on {inst.getName()}, whose QN is open")
+                fail("scan_chain", f"chain {chain} ends on {inst.getName()}, whose QN is open")
                 break
         print(f"chain {chain}: {length} flops from scan_in[{chain}]")
         if length == 0:
-            fail(f"chain {chain} is empty")
+            fail("scan_chain", f"chain {chain} is empty")
         elif net is not None and not feeds_port(net, scan_out):
-            fail(f"chain {chain} does not reach scan_out[{chain}]")
+            fail("scan_chain", f"chain {chain} does not reach scan_out[{chain}]")
         if wrong_clock:
-            fail(f"chain {chain} holds {wrong_clock} flops not clocked from {clock}")
+            fail("scan_chain", f"chain {chain} holds {wrong_clock} flops not clocked from {clock}")
 
     unchained = [inst.getName() for inst in flops if inst.getId() not in chained]
     print(f"{len(flops)} scan flops, {len(chained)} on the chains")
     if unchained:
-        fail(f"{len(unchained)} scan flops are on no chain, for example {unchained[0]}")
+        fail("scan_coverage", f"{len(unchained)} scan flops are on no chain, for example {unchained[0]}")
     unenabled = [inst.getName() for inst in flops
                  if driver_port(inst.findITerm("SE").getNet(), enable_path) != "scan_en"]
     if unenabled:
-        fail(f"{len(unenabled)} scan flops are not enabled from scan_en, for example {unenabled[0]}")
+        fail("scan_enable", f"{len(unenabled)} scan flops are not enabled from scan_en, for example {unenabled[0]}")
+
+
+def read_pending(path):
+    """This check's rows of the open-items list, as {key: reason}.
+
+    Every row must hold a key and a reason of three words or more, as signoff
+    reads them. Keys with a colon are signoff's own, and other keys without
+    one belong to the project's other checks.
+    """
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        fail(None, f"cannot read the pending list {path} ({error.strerror})")
+        return {}
+    rows = {}
+    seen = set()
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        key, reason = (line.split(None, 1) + [""])[:2]
+        reason = reason.strip()
+        if len(reason.split()) < 3:
+            fail(None, f"{path} line {number}: row {key} has no reason of three words or more")
+        elif key in seen:
+            fail(None, f"{path} line {number}: row {key} is listed twice")
+        elif ":" not in key and key in KEYS:
+            rows[key] = reason
+        seen.add(key)
+    return rows
+
+
+# A failure is open when a row with its exact key stands in the pending list.
+# A row of this check under which nothing fails is a failure itself.
+def judge(path):
+    rows = read_pending(path)
+    failed_keys = {key for key, message in failures}
+    for key in rows:
+        if key not in failed_keys:
+            fail(None, f"nothing fails under the pending row {key}: remove the row")
+
+    listed = [(key, message) for key, message in failures if key in rows]
+    for key, message in listed:
+        print(f"failed and listed {key}: {message} [open: {rows[key]}]")
+    unlisted = len(failures) - len(listed)
+    if unlisted:
+        print(f"FLOORPLAN CHECK FAILED: {unlisted} problems not listed in {path}, {len(listed)} listed")
+        sys.stdout.flush()
+        os._exit(1)
+    if listed:
+        print(f"FLOORPLAN CHECK OPEN: {len(listed)} problems, each listed in {path}")
+    else:
+        print("FLOORPLAN CHECK PASSED")
 
 
 def main():
@@ -381,6 +443,7 @@ def main():
     parser.add_argument("--placed", required=True, help="placed database, from global placement on")
     parser.add_argument("--legalized", action="store_true", help="the cells are legalized, so each is held to the keep-outs")
     parser.add_argument("--config", required=True, help="flow settings")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -398,11 +461,7 @@ def main():
     check_supplies(design)
     check_chains(block)
 
-    if failures:
-        print(f"FLOORPLAN CHECK FAILED: {len(failures)} problems")
-        sys.stdout.flush()
-        os._exit(1)
-    print("FLOORPLAN CHECK PASSED")
+    judge(arguments.pending)
 
 
 main()

@@ -158,9 +158,12 @@ foreach branch $branches {
 # WITHIN EACH DOMAIN
 
 # In functional mode the full-rate branch and the free root registers are one
-# clock, clk_mod. In shift mode every branch below the root runs on clk_mod.
+# clock, clk_mod, and the quarter-rate and control branches are one clock,
+# clk_div4. clk_div2 has the half-rate branch alone. In shift mode every branch
+# below the root runs on clk_mod.
 foreach {domain members} {
     clk_mod_func  {full free}
+    clk_div4_func {quarter control}
     clk_mod_shift {full half quarter control free}
 } {
     set times {}
