@@ -76,7 +76,10 @@ each release of rst_mod_n, the bench checks in every run:
   armed again
 
 bb_clk must also be low after the second rising clk_mod edge that follows
-every fall of rst_mod_n, armed or not. The synchroniser takes the reset
+every fall of rst_mod_n, armed or not. bb_valid must be low from that second
+edge until the monitor is armed again, and bb_clk must not rise while it is
+high there. A rise at the first edge is the frame's regular sample, because
+that edge still acts on the state from before the reset. The synchroniser takes the reset
 without waiting for an edge, so the first edge clears the phase count and
 opens every gate. A fall within 50 ps of a rising edge is not checked,
 because either edge may take it.
@@ -289,7 +292,15 @@ their section in the interface specification.
        taps that follow GAIN and DELAY writes (d = 32, d = -32 and d = -15
        give the exact Lagrange taps), and a coefficient write while parked
        right after an access that still saw run set, which must not be
-       refused.
+       refused. A COEF_DATA3 write cut after bytes 5 to 9 by a read of
+       COEF_ADDRESS, at eight phases half a clk_mod period apart: the read
+       must return BUSY, or DONE with 0x0041, and afterwards COEF_ADDRESS
+       reads 0x0041, the COEF_DATA registers hold what was written, word
+       0x40 holds the cut write and word 0x41 its fill. OFFSET and
+       INCREMENT read LOW then HIGH in 12 reads two clk_mod periods apart
+       across an estimator update that changes the high byte (steps of
+       0xFFFF, words 0x058000 and 0x208000): each pair must be the word from
+       before or after the update.
      - Register map, Ring frame
      - ``+test=registers``
      - PASS
@@ -307,13 +318,40 @@ their section in the interface specification.
        still up when the register file leaves reset and when the path parks.
        The frame must return DONE, LATE or DROPPED and the next accesses
        must work. The trials move the fall of the request over the four
-       clk_mod cycles of a quarter-rate period.
+       clk_mod cycles of a quarter-rate period. A PHASE_STEP read (0x1234)
+       with a 3 ns rst_mod_n pulse 2 to 42 ns after the ring edge of byte 4,
+       in 0.4 ns steps, must return DONE with 0x1234 or NOT_READY, LATE or
+       DROPPED. With outputs flowing, rst_mod_n pulses of 100 to 500 ps and
+       of 2 to 40 ns at each of the 32 clk_mod positions of the frame (see
+       Output checks). A PHASE_STEP read (0x1357) with rst_ring_n low for 3,
+       13 or 23 ns, falling 80 to 120 ns after byte 4 in 1 ns steps, must
+       return DONE with 0x1357, or 0x00 with bytes 14 and 15 as sent.
      - DR-5, R2-3, Resets
      - ``+test=reset_access``
      - PASS
 
 Results
 -------
+
+With the checks for cut frames and the resets (the registers and
+reset_access rows above), ``signoff run signoff/marina_ddc.toml --only
+design,bench,coverage,mutants -j 3`` on the RTL of commit 882daed passed all
+four checks: 16 of 16 bench items, 99.7% of lines and 99.2% of branches
+covered, 30 of 30 mutants caught over all modules and 15 of 20 in control
+logic (bar 14). The twelve runs took 5.8 s of simulation together, registers
+about 2 s and reset_access about 0.8 s. The same bench on the RTL before
+that commit fails registers (a COEF_ADDRESS read cutting a COEF_DATA3 write
+at byte 7 returned DONE with 0xCF37, and word 0x41 was written), reset_access
+(a PHASE_STEP read with rst_mod_n 8.4 ns after its request returned DONE with
+0x0000) and reset_mod (bb_valid high two clk_mod edges after rst_mod_n fell).
+Run one check at a time, the torn pair (INCREMENT 0x068000 between 0x058000
+and 0x067FFF), bb_valid in 16 of the 64 pulses and the ring reset in the read
+slot (DONE with 0x0000 from 80 to 89 ns, 0x1300 from 90 to 99 ns) failed as
+well. Every cut-frame trial on the mended RTL returned BUSY, so the bench
+has not seen a cut frame performed as sent. One new control mutant survives:
+``perform`` inverted in the register file's estimator block, which moves a
+PHASE_STEP write one control edge earlier. Only an estimator update that
+takes the step on that edge could show it, and no test does. It is open.
 
 The last result column comes from ``signoff run signoff/marina_ddc.toml
 --only design,bench,coverage,mutants -j 4`` on the RTL of commit 6fe4c3e (the
