@@ -8,19 +8,21 @@ bb_valid with the forwarded bb_clk on the east side, the register ring passes
 along the north side, and the scan ports are on the south side. These notes
 say what a chip integrator needs to place, supply, clock and time the block.
 
-Release 1.2 changes release 1.1's layout in metal alone: it adds the output
-clip flag (STATUS bit 4) and reads ID as 0xDDC2. Its abstract LEF is release
-1.1's, byte for byte, so pins, blockages and the outline are unchanged and a
-top that placed release 1.1 needs no new floorplan. The four Liberty models
-are new, because rerouted nets beside the patch moved port arcs by up to
-about 1.5 ps. The figures below come from run 16, the release run of release
-1.1 (runs/16_release_run.rst), except where a line names run 17 or run 18,
-release 1.2's development and release runs (doc/eco-1.2.rst).
+Release 1.3 is a new layout of its own RTL (runs/20_release_run.rst). Its
+abstract LEF is release 1.2's, byte for byte, because the 82 signal pins are
+placed fixed from release 1.2's abstract (``flow/pins.tcl``) and the die is
+held, so a top that placed release 1.2 needs no new floorplan. The four
+Liberty models, the netlist, the SPEF and the GDS are new. The scan chains
+are new as well (6,490 flops, ordered branch by branch, the clip flag's flop
+on a chain), so scan patterns must be generated again from the release's
+``scan_chains.txt``. Software sees the same register map, with the rules of
+the interface specification that release 1.3 mends (Ring frame, Resets).
 
-The new flag is a flop without scan (section Test below), so a pattern set
-built for release 1.1 still fits the chains, whose length and order are
-unchanged. Patterns that read STATUS or ID through the ring expect bit 4 and
-the ID's new value.
+Figures below that name no run come from run 16, the release run of release
+1.1, or from run 17 or 18 where a line names them, and have not been
+measured again on release 1.3's layout. The clock figures are run 20's.
+Release 1.3's timing, power and IR drop are in the README's table and in
+run 20's record.
 
 Hand-off views
 --------------
@@ -52,10 +54,10 @@ extraction of the same database and refuses any other.
 
 The standalone SDC needs no project script. It names the registers that the
 port budgets count from, so it serves the netlist view. We read it in sta on
-the netlist and SPEF views and found the sign-off worst slacks again (setup
-+97.0 ps, hold +32.8 ps at SS in func). The LEF and the four Liberty files
-built in run 15 are committed in ``views/``; run 16 built them again, and
-signoff's rebuilt check found them equal.
+the netlist and SPEF views of release 1.1 and found the sign-off worst
+slacks again. The LEF and the four Liberty files built in run 19 are
+committed in ``views/``, and run 20 built them again for signoff's rebuilt
+check.
 
 Clocks
 ------
@@ -72,31 +74,35 @@ clock against the block's insertion delay. mod_data may change no earlier than
 the clock reaches the port registers and must settle within 310 ps after it.
 
 .. list-table:: Clock arrival at the port registers that the budgets refer to,
-   run 16, flat timing with the sign-off derates, early to late
+   run 20, signoff's clocks check, mean and the largest distance of a port
+   register from it
    :header-rows: 1
 
    * - clock
      - SS
      - FF
-   * - clk_mod, after the clk_mod pin
-     - 257.1 to 299.8 ps
-     - 160.0 to 187.5 ps
-   * - clk_ring, after the clk_ring pin
-     - 73.7 to 89.0 ps
-     - 47.8 to 57.7 ps
+   * - clk_mod, after the clk_mod pin (17 registers)
+     - 283.0 ps, 3.1 ps
+     - 174.6 ps, 2.6 ps
+   * - clk_div4, after the clk_mod pin (35 registers)
+     - 289.6 ps, 15.3 ps
+     - 183.2 ps, 5.7 ps
+   * - clk_ring, after the clk_ring pin (46 registers)
+     - 79.2 ps, 2.5 ps
+     - 51.2 ps, 2.4 ps
 
 The insertion delay of each branch, from the clock pin to the earliest and
 latest sink, is given below as ``scripts/clock_skew.tcl`` reported it in run
-16 (``make measure``, signoff's parasitics, no derates). It includes the
-path from the clk_mod port through the root buffer and the branch's gate.
-The targets are 350 ps on clk_mod and 420 ps through a divider at SS: the
-full-rate branch reaches 308.2 ps and the divided branches 316.4 ps. The
-latest full-rate sink is bb_clk's register, and the latest divided sink is
-a register-file register on the control branch. The SRAM clock pins are
+20 (``scripts/measure.sh``, signoff's parasitics, no derates). It includes
+the path from the clk_mod port through the root buffer and the branch's gate.
+The targets are 350 ps on clk_mod and 420 ps through a divider at SS: clk_mod
+reaches 312.6 ps (the free root registers) and the divided branches 310.2 ps.
+The latest divided sink is coefficient bank C1's clock pin on the control
+branch. The SRAM clock pins are
 sinks of their branches too, and their arrival rests on the macros'
 typical-only views.
 
-.. list-table:: Insertion delay by branch, run 16
+.. list-table:: Insertion delay by branch, run 20
    :header-rows: 1
 
    * - branch
@@ -105,28 +111,28 @@ typical-only views.
      - FF
    * - full rate (clk_mod)
      - 320
-     - 273.9 to 308.2 ps
-     - 169.1 to 189.1 ps
+     - 276.9 to 285.9 ps
+     - 169.2 to 177.2 ps
    * - half rate (clk_div2)
      - 2,652
-     - 256.8 to 298.1 ps
-     - 162.5 to 200.9 ps
+     - 266.4 to 292.1 ps
+     - 166.9 to 192.9 ps
    * - quarter rate (clk_div4)
      - 3,208
-     - 252.9 to 299.7 ps
-     - 158.8 to 201.5 ps
+     - 277.3 to 306.0 ps
+     - 173.9 to 196.3 ps
    * - control (clk_div4)
-     - 238
-     - 287.3 to 316.4 ps
-     - 175.7 to 200.3 ps
+     - 239
+     - 292.3 to 310.2 ps
+     - 177.2 to 190.8 ps
    * - free root registers (clk_mod)
      - 22
-     - 300.6 to 301.7 ps
-     - 167.7 to 179.4 ps
+     - 303.8 to 312.6 ps
+     - 173.4 to 180.5 ps
    * - ring (clk_ring)
-     - 66
-     - 79.2 to 84.2 ps
-     - 49.5 to 54.5 ps
+     - 68
+     - 76.6 to 83.1 ps
+     - 48.7 to 54.3 ps
 
 Forwarded clock
 ~~~~~~~~~~~~~~~

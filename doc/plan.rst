@@ -575,7 +575,8 @@ cells, 1.0% of the placed cells of release 1.0, with 137.6 um2 of cell area
 the free pair of rows nearest its grid point. The clusters keep out of the
 rows that are cut around the macros. Release 1.1 kept them out of a 16 um
 strip for the clock root cluster as well, which put one logic cell 15.12 um
-from the nearest centre, and release 1.3 drops that strip. Every
+from the nearest centre. Release 1.3 drops that strip, and its worst cell
+lies 14.19 um from a centre (run 20). Every
 spare cell is placed fixed and marked do-not-touch, and so are the tie nets,
 which keeps them out of repair, buffering and buffer removal in every later
 step. The scripts of the clock tree and the ECO repair pass over every

@@ -930,6 +930,9 @@ read_data registers.
    * - database
      - figures
      - result, run time
+   * - ECO'd ``6_final.odb`` of run 20 (release 1.3, run 19's is the same)
+     - 80 clusters of 1,120 cells, median 7.37 um and worst 14.19 um
+     - PASS
    * - ECO'd ``6_final.odb`` of run 16 (run 15's is the same)
      - 80 clusters of 1,120 cells. Over 108,554 logic cells the median is
        7.35 um and the worst 15.12 um
