@@ -601,7 +601,9 @@ Power
 -----
 
 Run 18 (release 1.2) drew 17.79 mW in its standard cells at full load at TT,
-in signoff's full-load window with the workload test.
+in signoff's full-load window with the workload test. Run 20 (release 1.3,
+with the measures below) drew 15.74 mW in the same window, with 10,714.9 um2
+of standard cells against run 18's 13,890.5 um2.
 
 Synthesis mapped every module for one clk_mod period with ABC's delay script,
 although the half-rate and quarter-rate datapath has two and four periods per
@@ -638,7 +640,7 @@ shrank them in trial syntheses of single modules:
      - 756
      - 1,777.8
 
-Over the 16 columns and the half-rate units this comes to about 2,500 um2 of
+Over the 16 columns and the half-rate units this comes to about 2,970 um2 of
 cells. We expect the combinational power of those units to fall roughly with
 their area. The full-rate integrators, the mixer, the clock root, the register
 file, the ring node and the coefficient port keep the delay script.

@@ -215,6 +215,27 @@ hold slack. Placed figures use ideal clocks.
      - 0
      - 0 (signoff drc)
      - 13,890.5; 57.4% utilization
+   * - 19
+     - first layout of the new base with the mended RTL (882daed),
+       development checkout
+     - ECO'd GDS, views; signoff 29 passed, record failed against run 18's
+       figures (no --record); project checks measured
+     - +136.6 (signoff, SS)
+     - 0
+     - +30.9 SS, +7.4 FF (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 10,714.9; 46.2% utilization
+   * - 20
+     - release run of release 1.3: make signoff from a clean clone of
+       50bb114
+     - ECO'd GDS, views; SIGNOFF PASS, --release PASS, project checks 7 of 7, views read-back and pin comparison pass
+     - +136.6 (signoff, SS)
+     - 0
+     - +30.9 SS, +7.4 FF (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 10,714.9; 46.2% utilization
 
 Records:
 
@@ -238,3 +259,5 @@ Records:
   metal-only ECO stage)
 * ``17_release_1_2_development.rst``
 * ``18_release_run.rst``
+* ``19_release_1_3_development.rst``
+* ``20_release_run.rst``
