@@ -399,6 +399,8 @@ them no arc.
   never performed.
 * A frame whose strobe falls on one of the first two clk_ring edges after
   rst_ring_n rises is not seen and returns status 0x00.
+* The specification (section Ring frame) gives the first clk_ring edge after
+  power-up from which a node forwards ring_out_data.
 * The coefficient banks hold unknown words after power-up, so software loads
   a profile before it writes run = 1, and writes the phase offset 0x200000
   before it enables the estimator (the specification, section Estimator).

@@ -55,8 +55,10 @@ Ring frame
 
 A frame is 16 bytes long. The controller raises ring_in_strobe on byte 0 only.
 Every node forwards every byte to ring_out_data and ring_out_strobe exactly one
-clk_ring cycle later, so a chain of N nodes delays the ring by N cycles, and
-byte positions below are counted from the strobe at each node.
+clk_ring cycle later. After power-up, with rst_ring_n low, ring_out_strobe is
+forwarded from the first clk_ring edge and ring_out_data from the fourth. A
+chain of N nodes delays the ring by N cycles, and byte positions below are
+counted from the strobe at each node.
 
 =====  ==============================  ==========================================
 byte   sent by the controller          changed by the node

@@ -31,7 +31,8 @@ them) and frozen, antenna, levels, faults and record not applicable (record
 wrote runs/signoff.csv), and `signoff run signoff/marina_ddc.toml --release`
 on the same database and views gave SIGNOFF PASS, 30 passed.
 Only SIGNOFF PASS counts as signed off. The release note is
-doc/release-1.3.rst.
+doc/release-1.3.rst. The head differs from 50bb114 in documents, records and
+signoff/pending only, so it builds release 1.3's design.
 
 Release 1.3 carries:
 
