@@ -66,8 +66,9 @@ First review
      - serious
      - NCO, estimator and control registers are reset, and bb_valid stays
        low for a flush of 16 frames after reset and wake.
-     - bench runs ``reset_mod`` and ``park``, gate-level runs from random
-       starts (signoff's gatesim check, not run yet)
+     - bench runs ``reset_mod``, ``park`` and ``saturation`` (the nco
+       case resets with phi away from 0), gate-level runs from random
+       starts (signoff's gatesim check)
    * - DR-7
      - The east outputs were unconstrained in shift, and the reset inputs and
        ring crossings had no bound.

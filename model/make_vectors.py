@@ -49,6 +49,19 @@ ROTATOR_WINDOW_FRAMES = 64     # every overflow kind within any such window
 
 FIRST_CAPTURE_CYCLES = (4000, 40000)   # after the release
 
+# The rotator stimulus with the offset at one angle in each quadrant of the
+# table (40, 316, 592 and 868), none of them on a diagonal, so that a swap of
+# the cosine and sine products or a lost sign shows on both rails. A
+# frequency word then runs phi away from 0 before rst_mod_n falls again.
+NCO_OFFSET_FIRST = (40 << 14) | 0x01A5
+NCO_OFFSET_STEP = 276 << 14
+NCO_OFFSETS = 4
+NCO_IDENTITY_OUTPUTS = 4
+NCO_SWITCH_CYCLES = 2000     # offset writes and reads, park and wake
+NCO_OUTPUTS = 16             # compared for each offset
+NCO_RUN_CYCLES = 3000        # increment writes and reads, then 16 frames with phi running
+NCO_RESET_CYCLES = 200
+
 # Constant mixed levels on both channels. Profile 4 (one tap of 32767) gives
 # 8191.75 times the level, so level 4 rounds exactly to 32767, and profile 0
 # (gain 1) gives 8192 times it, so level -4 is exactly -32768 and level 4
@@ -263,6 +276,33 @@ def rotator_case():
     return "rotator", sizes, ROTATOR_PROFILE, extra
 
 
+def nco_case():
+    per_offset = NCO_SWITCH_CYCLES + FLUSH_CYCLES + NCO_OUTPUTS * ddc.CYCLES_PER_FRAME
+    assert_cycle = (RELEASE + LOAD_CYCLES + FLUSH_CYCLES + NCO_IDENTITY_OUTPUTS * ddc.CYCLES_PER_FRAME
+                    + NCO_OFFSETS * per_offset + NCO_RUN_CYCLES)
+    release_again = assert_cycle + NCO_RESET_CYCLES
+    cycles = release_again + RUN_WRITE_CYCLES + FLUSH_CYCLES + OUTPUT_CYCLES + TAIL
+    time = np.arange(cycles) / (st.MODULATOR_RATE / 2)
+    silent = np.zeros(cycles, dtype=np.int64)
+    b_i, b_q = (np.round(ROTATOR_PEAK * np.sin(2 * np.pi * f * time + phase)).astype(np.int64)
+                for f, phase in ROTATOR_RAILS)
+    words = baseband_words(silent, silent, b_i, b_q)
+
+    identity = expected(words, RELEASE, ROTATOR_PROFILE, end=assert_cycle)
+    files = {}
+    for k in range(NCO_OFFSETS):
+        offset = (NCO_OFFSET_FIRST + k * NCO_OFFSET_STEP) & 0xFFFFFF
+        assert offset >> 22 == k
+        correction = replace(ddc.IDENTITY, offset=offset)
+        frames = expected(words, RELEASE, ROTATOR_PROFILE, correction, end=assert_cycle)
+        assert (frames[0][ddc.FLUSH_FRAMES:] != identity[0][ddc.FLUSH_FRAMES:]).any(axis=1).all()
+        files[f"expected_offset{k}.hex"] = frames
+    files["expected_after_reset.hex"] = expected(words, release_again, ROTATOR_PROFILE)
+    extra = (assert_cycle, release_again, NCO_OFFSET_FIRST, NCO_OFFSET_STEP)
+    sizes = write_case("nco", words, identity, ROTATOR_PROFILE, extra, files)
+    return "nco", sizes, ROTATOR_PROFILE, extra
+
+
 # The level changes one frame ahead of each segment's first frame. A pulse
 # raises I to the top code for a few cycles before the newest sample of its
 # frame, so that exactly that frame clips.
@@ -385,6 +425,10 @@ generator uses fixed seeds, so a rerun gives the same files.
      - frames for the alternate profile
    * - rotator/expected_rotated.hex
      - frames with the correction of A, B and C in params.hex
+   * - nco/expected_offsetK.hex
+     - frames with the offset C + K D, for K = 0 to 3
+   * - nco/expected_after_reset.hex
+     - frames after the second release, counted from that release
    * - estimator_*/first_iteration.hex
      - ten registers after one triggered iteration, one 4-digit word each
    * - CASE/clipped.hex
@@ -439,6 +483,7 @@ STIMULUS_TEXT = {
     "rotator": "codes written directly, channel B's mixed I at {rotator_i} MHz and Q at {rotator_q} MHz, "
                "peak 7, channel A silent",
     "clip": "constant mixed levels written directly in segments of C frames, both channels alike",
+    "nco": "as rotator",
 }
 
 README_TAIL = """
@@ -475,6 +520,13 @@ Case notes
   load on. The bench writes the state while running and parks and wakes
   before it checks the rotated outputs, because frames that mix two
   corrections match neither file.
+* nco. expected.hex and expected_offsetK.hex hold the outputs with identity
+  taps and the offsets C + K D (angles {nco_angles}, one in each quadrant of
+  the table), and cover the frames before A. rst_mod_n is asserted again at
+  cycle A and released after edge B. Before A the bench writes a frequency
+  word, which the files do not model, and expected_after_reset.hex holds the
+  outputs with the identity correction after the second release, counted
+  from that release.
 
 * clip. A constant mixed level gives 8191.75 times the level at bb_i and bb_q
   with profile {clip_profile}, so level 4 rounds exactly to 32767, and 8192 times it
@@ -559,6 +611,11 @@ def clip_rows():
     return rows
 
 
+def nco_angles():
+    angles = [str(((NCO_OFFSET_FIRST + k * NCO_OFFSET_STEP) >> 14) & 0x3FF) for k in range(NCO_OFFSETS)]
+    return ", ".join(angles[:-1]) + " and " + angles[-1]
+
+
 def readme(rows, steps):
     iteration_frames = est.RTL_SCHEDULE.iteration_frames
     text = README_HEAD.format(release=RELEASE, tail=TAIL, load=LOAD_CYCLES,
@@ -585,7 +642,8 @@ def readme(rows, steps):
                                pulse_first=CLIP_PULSE_SPACING // 2,
                                pulse_second=CLIP_PULSE_SPACING // 2 + CLIP_PULSE_SPACING,
                                pulse_level=CLIP_PULSE_LEVEL, pulse_width=CLIP_PULSE_WIDTH,
-                               clip_load=CLIP_LOAD_CYCLES, carry_frame=CLIP_CARRY_FRAME)
+                               clip_load=CLIP_LOAD_CYCLES, carry_frame=CLIP_CARRY_FRAME,
+                               nco_angles=nco_angles())
     return text
 
 
@@ -610,6 +668,7 @@ def main():
         estimator_case("estimator_wide", convergence.WIDE),
         rotator_case(),
         clip_case(),
+        nco_case(),
     ]
 
     (CASES / "README.rst").write_text(readme(rows, convergence.TEST_STEPS))

@@ -31,8 +31,11 @@ them) and frozen, antenna, levels, faults and record not applicable (record
 wrote runs/signoff.csv), and `signoff run signoff/marina_ddc.toml --release`
 on the same database and views gave SIGNOFF PASS, 30 passed.
 Only SIGNOFF PASS counts as signed off. The release note is
-doc/release-1.3.rst. The head differs from 50bb114 in documents, records and
-signoff/pending only, so it builds release 1.3's design.
+doc/release-1.3.rst. The head adds the nco case to the testbench (one angle
+in each quadrant of the rotator's table, and a reset with the NCO phase away
+from 0, doc/verification.rst) and differs from 50bb114 otherwise in
+documents, records and signoff/pending only. Its RTL, constraints and flow
+are release 1.3's, so it builds release 1.3's design.
 
 Release 1.3 carries:
 
