@@ -344,15 +344,17 @@ their section in the interface specification.
 Results
 -------
 
-With the nco case added to the saturation run, ``signoff run
+With the nco case in the saturation run, ``signoff run
 signoff/marina_ddc.toml --only lock,design,bench,coverage,mutants -j 8`` on
-the unchanged RTL of commit 882daed passed all five checks: 16 of 16 bench
-items, 99.7% of lines and 99.2% of branches covered, 30 of 30 mutants caught
-over all modules and 15 of 20 in control logic, with the same five survivors.
-The twelve runs took 2.7 s of simulation together. Two one-line faults in the
-rotator, from outside signoff's draw, had passed every run before. We put
-each into a scratch copy of the RTL, with two more of the same kind, and
-repeated the saturation run. Every one now fails it:
+the RTL of commit 882daed passed all five checks: 16 of 16 bench items, 99.7%
+of lines and 99.2% of branches covered, 30 of 30 mutants caught over all
+modules and 15 of 20 in control logic, with the same five survivors. The
+twelve runs took 2.7 s of simulation together. Four one-line faults in the
+rotator lie outside signoff's draw. We put each into a scratch copy of the
+RTL and repeated the saturation run, and each fails it in the nco case.
+Outside that case the bench compares outputs only with phi at 0 and with
+offsets in quadrant 0 (0x200000 and the estimator's offsets near it), so
+nothing else shows these faults.
 
 .. list-table::
    :header-rows: 1
@@ -362,16 +364,11 @@ repeated the saturation run. Every one now fails it:
      - saturation run
    * - ``phi <= '0`` removed, so phi keeps its value through rst_mod_n
      - ``frame 53: bb_i 0xea1a bb_q 0xc75f, expected 0x259a 0xd056``, the
-       first compared output after the nco case's second release. The
-       increment was 0 in every run that compared outputs, so phi never left
-       0 in the RTL simulation, and no compared output followed a reset that
-       found it elsewhere.
+       first compared output after the second release
    * - ``q_cosine_term = -q_cosine_term`` removed, so BQ C keeps its sign
        in quadrants 1 and 2
      - ``frame 529: bb_i 0xdee1 bb_q 0x1f29, expected 0xdee1 0x4811``, at
-       angle 316. Every offset that an earlier check compared outputs with
-       lies in quadrant 0 (0x200000 and the estimator's offsets near it), so
-       the quadrant logic was seen with both of its bits at 0 only.
+       angle 316
    * - ``i_cosine_term = -i_cosine_term`` removed
      - ``frame 529: bb_i 0xb70e bb_q 0x4811, expected 0xdee1 0x4811``
    * - ``q_sine_term = -q_sine_term`` removed, so BQ S keeps its sign in
@@ -379,7 +376,7 @@ repeated the saturation run. Every one now fails it:
      - ``frame 599: bb_i 0x16a9 bb_q 0x17d5, expected 0x4c78 0x17d5``, at
        angle 592
 
-The frequency word itself is still not compared at the outputs. The nco
+The frequency word itself is not compared at the outputs. The nco
 case runs phi only to move it away from 0 before the reset, because the
 frame boundary at which a written increment reaches the datapath depends
 on the control edge of the write, which the ports do not show (the open
