@@ -236,6 +236,16 @@ hold slack. Placed figures use ideal clocks.
      - 0
      - 0 (signoff drc)
      - 10,714.9; 46.2% utilization
+   * - 21
+     - release run of release 1.4: make signoff from a clean clone of
+       0b7b2de (the nco case in the bench; run 20's layout byte for byte)
+     - ECO'd GDS, views; SIGNOFF PASS, --release PASS, project checks 7 of 7, views read-back and pin comparison pass
+     - +136.6 (signoff, SS)
+     - 0
+     - +30.9 SS, +7.4 FF (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 10,714.9; 46.2% utilization
 
 Records:
 
@@ -261,3 +271,4 @@ Records:
 * ``18_release_run.rst``
 * ``19_release_1_3_development.rst``
 * ``20_release_run.rst``
+* ``21_release_run.rst``

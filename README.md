@@ -11,7 +11,7 @@ with 12 SRAM macros, in a functional and a scan shift mode.
 
 ![marina_ddc after routing](runs/marina_ddc_final.png)
 
-The picture is the routed layout of release 1.3 (run 20): delay banks along
+The picture is the routed layout of releases 1.3 and 1.4 (run 20): delay banks along
 the north and south edges of the east half, coefficient banks in the middle
 at the west side of the MAC array, snapshot banks on the south edge. It shows
 cell outlines, macros, pins and the M7 supply straps, not the signal wiring.
@@ -20,24 +20,26 @@ alone, none of them in use.
 
 ## Status
 
-Release 1.3 is commit 50bb114, and it is **signed off**. It is a new layout
-of its own RTL, not a metal-only change. Run 20
-(runs/20_release_run.rst), one `make signoff SIGNOFF_ARGS=--record` from a
-clean clone of 50bb114 with an empty work area and the lock folder in reach,
-built the layout from synthesis to the ECO'd database, the views and the
-whole sign-off (`signoff run signoff/marina_ddc.toml`, both modes, every
-corner). It ended in **SIGNOFF PASS**, 29 checks passed (lock and rebuilt among
-them) and frozen, antenna, levels, faults and record not applicable (record
-wrote runs/signoff.csv), and `signoff run signoff/marina_ddc.toml --release`
-on the same database and views gave SIGNOFF PASS, 30 passed.
-Only SIGNOFF PASS counts as signed off. The release note is
-doc/release-1.3.rst. The head adds the nco case to the testbench (one angle
-in each quadrant of the rotator's table, and a reset with the NCO phase away
-from 0, doc/verification.rst) and differs from 50bb114 otherwise in
-documents, records and signoff/pending only. Its RTL, constraints and flow
-are release 1.3's, so it builds release 1.3's design.
+Release 1.4 is commit 0b7b2de, and it is **signed off**. It changes the
+testbench and its test cases only: the saturation run goes on with the nco
+case, which steps the rotator's offset through one angle in each quadrant of
+its table and resets the path with the NCO phase away from 0
+(doc/verification.rst). Run 21 (runs/21_release_run.rst), one `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of 0b7b2de with an empty work area
+and the lock folder in reach, built the layout from synthesis to the ECO'd
+database, the views and the whole sign-off (`signoff run
+signoff/marina_ddc.toml`, both modes, every corner). It ended in **SIGNOFF
+PASS**, 29 checks passed (lock and rebuilt among them) and frozen, antenna,
+levels, faults and record not applicable, and `signoff run
+signoff/marina_ddc.toml --release` on the same database and views gave
+SIGNOFF PASS, 30 passed. Only SIGNOFF PASS counts as signed off. The release
+note is doc/release-1.4.rst. Run 21 rebuilt release 1.3's database (run 20)
+byte for byte and recorded the same sign-off figures, so the figures below
+from run 20 are release 1.4's too. The head differs from 0b7b2de in
+documents and records only.
 
-Release 1.3 carries:
+Release 1.3 (commit 50bb114, run 20, doc/release-1.3.rst) was the first
+sign-off of this RTL and layout. It carries:
 
 * the mended resets and cut ring frames (commit 882daed, checks in commit
   e4135d7): a frame whose bytes 1 to 3 meet an open transfer returns BUSY,
@@ -63,6 +65,10 @@ What is not met or not done:
   inverted for PHASE_STEP, which moves the write one control edge), beside
   four older ones (doc/verification.rst). The bench has not seen a cut frame
   performed as sent, because every trial returned BUSY.
+* The NCO's frequency word is not compared at the outputs. The nco case runs
+  phi only to move it away from 0 before a reset, because the frame boundary
+  at which a written increment reaches the datapath depends on a control
+  edge that the ports do not show.
 * No power or area breakdown by unit is recorded for any run, and the
   number of hold buffers in this layout is not reported.
 * Mapping the 16 identical MAC columns once is left open.
@@ -79,9 +85,9 @@ power, IR drop, clock arrival at the SRAM pins) are estimates.
 
 | target (from the specification) | measured | run, commit |
 | --- | --- | --- |
-| one output every 32 clk_mod cycles | 32.0 cycles per sample | run 20 (50bb114), signoff bench |
-| bench, coverage, mutants | 16 of 16 bench items, with the cut-frame and reset checks; coverage 99.7% of lines and 99.2% of branches; mutants 100% over all modules and 75% in control logic (5 survivors, doc/verification.rst) | run 20 (50bb114), signoff |
-| function of the layout | rtl and equiv PASS against the RTL of 50bb114; gatesim 24 of 24 on the synthesis and final netlists; LVS pass (metal traced to pins, no device extraction, SRAMs as black boxes) | run 20 (50bb114), signoff |
+| one output every 32 clk_mod cycles | 32.0 cycles per sample | run 21 (0b7b2de), signoff bench |
+| bench, coverage, mutants | 16 of 16 bench items, with the cut-frame, reset and nco checks; coverage 99.7% of lines and 99.2% of branches; mutants 100% over all modules and 75% in control logic (5 survivors, doc/verification.rst) | run 21 (0b7b2de), signoff |
+| function of the layout | rtl and equiv PASS against the RTL of 0b7b2de (unchanged since 50bb114); gatesim 24 of 24 on the synthesis and final netlists, with the nco case; LVS pass (metal traced to pins, no device extraction, SRAMs as black boxes) | run 21 (0b7b2de), signoff |
 | setup at SS, hold at SS and FF, with 5% OCV | setup +136.6 ps at SS (func, from the core reset into the register file), +262.3 ps at TT, +321.0 ps at FF, +630.7 ps in shift at SS; hold +30.9 ps at SS, +16.6 ps at TT, +7.4 ps at FF (scan_in[3]) | run 20 (50bb114), signoff on extracted parasitics |
 | worst path between registers, each clock at SS (func) | clk_mod +401.5 ps, clk_div2 +356.2 ps, clk_div4 +136.6 ps, clk_ring +9,301.9 ps; worst port paths: mod_data[14] +237.6 ps, scan_in[2] +151.4 ps, bb_q[15] +754.0 ps | run 20 (50bb114), scripts/worst_paths.tcl |
 | skew 80 ps in and between domains | clk_mod's domain 35.8 ps in func and 46.2 ps in shift at SS (11.3 and 29.3 at FF); clk_div4's domain 32.9 ps at SS and 22.3 ps at FF; crossings at most 34.2 ps at SS and 18.8 ps at FF; signoff's clock skew 46.2 ps | run 20 (50bb114), scripts/clock_skew.sh and signoff clocks |
